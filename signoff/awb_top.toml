@@ -131,11 +131,15 @@ reason = "fail bits are steady from done onwards and are sampled once the synchr
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The stitch moves each partition scan_in pin from its top port to the
+# lockup latch that ends its top segment. The partition reads that pin only
+# while scan_en is high, as its own rtl check proves with scan_in left free,
+# so the top compares it held at 0.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_stats*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, top segments and lockup latches are added by the flow after floorplan and global placement"
+reason = "scan flops, top segments and lockup latches are added by the flow after floorplan and global placement, and the partition scan_in pins are rewired onto the top segments"
 
 # ----------------------------------------------------------------------------
 # Structure

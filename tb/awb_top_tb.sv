@@ -259,6 +259,10 @@ module awb_top_tb;
   // The cfg_phase divider runs in the same process as clk, so that it toggles
   // a quarter period after each rising edge like every other input.
   task automatic run_core_clock();
+    // Hold clk low for half a period before its first rise. At time zero the
+    // asynchronous clear of the reset synchronizer has not landed yet, so an
+    // edge there finds the partitions' reset released from a random start.
+    #(half_ns);
     forever begin
       clk = 1'b1;
       cycle++;
