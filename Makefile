@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_HOME  ?= /opt/orfs/flow
-NUM_CORES  ?= 4
+NUM_CORES  ?= 8
 BUILD      ?= $(CURDIR)/build
 PYTHON_EXE ?= python3
 export TMPDIR = /tmp
@@ -110,7 +110,7 @@ endef
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_FILES = flow/common/place_repair.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(DESIGN_$(1))/place.tcl)
+PLACE_FILES = flow/common/place_repair.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(DESIGN_$(1))/gain_region.tcl)
 
 define place_stage
 $(eval $(call content_stamp,$(1),place,$(call stamp,$(1),floorplan).done,$(FLOW_COMMON_FILES) $(call LEVEL_FILES,$(1)) $(PLACE_FILES) $(call stamp,$(1),floorplan).done,$(DONT_USE_PNR)))
@@ -141,13 +141,22 @@ $(eval $(call place_stage,top))
 orfs_backend = $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/backend.mk DONT_USE_CELLS='$(DONT_USE_PNR)'
 BACKEND_FILES = flow/common/backend.mk flow/$(DESIGN_$(1))/backend.mk
 CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(DESIGN_$(1))/clock.tcl \
-  $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl) \
+  $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl flow/$(DESIGN_$(1))/hold.tcl) \
   $(wildcard constraints/$(DESIGN_$(1))/*.sdc)
+
+# Hold repair of a level that has a hold script, one corner and mode a
+# session, slow corner first
+HOLD_SESSIONS := slow:func slow:shift fast:func fast:shift
+hold_stage = $(if $(wildcard flow/$(DESIGN_$(1))/hold.tcl),$(foreach session,$(HOLD_SESSIONS), \
+  $(call orfs_backend,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN_$(1))/hold.tcl \
+    RUN_LOG_NAME_STEM=4_2_hold_$(subst :,_,$(session)) HOLD_DB=$(RESULTS_$(1))/4_cts.odb \
+    HOLD_CORNER=$(word 1,$(subst :, ,$(session))) HOLD_MODE=$(word 2,$(subst :, ,$(session))) run &&) true)
 
 define backend_stages
 $(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
+	$(call hold_stage,$(1))
 	cp $(RESULTS_$(1))/4_cts.odb $(WORK_$(1))/cts.odb
 	cp $$< $$@
 

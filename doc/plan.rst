@@ -607,8 +607,14 @@ cells. Channels are 10 um at most (9.86 to 9.91 um as placed, because the
 partitions snap to the track grid). The die is the placement's, from
 ``make floorplan-top``, and is fixed at RTL freeze.
 
-The gains leave the north strip on M7 over their own partition, about 200 um
-(about 40 ps), and are registered in the south margin next to their pins.
+The gain calculation and smoothing stand at the west end of the north
+strip, beside the AXI4-Lite registers. Placed freely they spread down the
+west column between the peak search and the gain registers, and the gain
+product missed timing, so the flow gathers them into a 45 x 36 um box there
+after global placement. The search controller's gain registers lie between
+that box and the south margin, and each pipe's output gain registers stand
+in the south margin under the east half of their own partition, next to
+their pins.
 
 10.3 Pins
 ---------
@@ -639,7 +645,11 @@ and M9 carry power only. Both levels use M1 and M2 rails and M5 and M6
 straps. A partition's supply pins are its M6 straps. The top places M7
 supply straps over the partitions, connected to every partition M6 strap
 and to M8, and keeps the M7 tracks between them for the gains. M8 and M9
-carry wide straps at a pitch tied to the bumps.
+carry 1.6 um straps at a 10 um pitch, placed from the bump grid so that
+each 16 um pad covers two straps of each rail on both layers. The top's
+rails stay three rows clear of a partition's north and south edges, so that
+the rail of the first placed row outside a partition keeps its via stack to
+M5.
 
 The bumps lie on a 50 um grid with VDD and VSS alternating as a
 checkerboard, so each rail has one bump per 5,000 um2, about 14 per rail

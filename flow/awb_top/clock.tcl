@@ -5,6 +5,7 @@
 # SRAMs onto the register tree
 source $::env(FLOW_COMMON)/clock_attach.tcl
 
+
 # Test input trees
 # The SDC holds scan_en and test_mode constant, so the resizer never sees
 # their fanout. Their case analysis is lifted while the design is repaired,
@@ -21,14 +22,21 @@ read_sdc $::env(AWB_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# Port hold left to sign-off
+# Port hold left to the hold stage
 # With both corners in one session the budgets' reference pin took its slow
 # latency at the fast corner too. Hold then missed by up to 250 ps on port
 # paths that a fast session alone passes (gain1_data[32] +185.7 ps after its
-# seven hold buffers were added), and those buffers broke setup. Sign-off
-# times one corner a session, so port hold is judged there only.
+# seven hold buffers were added), and those buffers broke setup.
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
+
+# Crossing hold left to the hold stage
+# cfg_clk is generated on the gate after the tree, and with both corners
+# loaded it takes the slow latency up to the gate at the fast corner too.
+# The flow then added 5,040 hold buffers on core_clk to cfg_clk paths. Hold
+# on these paths and the ports is repaired in hold.tcl, one corner a session.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 report_clock_skew -setup
 report_clock_min_period

@@ -46,7 +46,11 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The top is mostly empty, so a high target density keeps each unit's
-# cells together. At 0.50 the gain multiplier spread into the west column
-# and missed by 230 ps.
-export PLACE_DENSITY = 0.70
+# The gain arithmetic is gathered at the west end of the north strip after
+# global placement, and the chains are stitched after that.
+export POST_GLOBAL_PLACE_TCL = $(AWB_FLOW_DIR)/gain_region.tcl
+
+# The density then only sets how tightly the engine packs the north strip. At 0.70
+# the strip between the macros and the partition row overflowed
+# horizontally, and the tree's buffers were legalized up to 76 um away.
+export PLACE_DENSITY = 0.60
