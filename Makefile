@@ -309,7 +309,7 @@ print-top-synth-netlist:
 SIGNOFF_OUT   := $(BUILD)/signoff
 FINAL_stats   := $(RESULTS_stats)/6_final.v
 FINAL_top     := $(RESULTS_top)/6_final.v
-SIGNOFF_STEPS := signoff-stats signoff-top flat-timing chain-lists scan-sim reset-xsim level-checks
+SIGNOFF_STEPS := signoff-stats signoff-top flat-timing chain-lists scan-sim reset-xsim level-checks scan-in-isolation
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -349,6 +349,12 @@ scan-sim: chain-lists
 reset-xsim: final-stats final-top
 	XSIM_DIR=$(BUILD)/xsim/awb_stats scripts/reset_xsim.sh awb_stats $(FINAL_stats)
 	XSIM_DIR=$(BUILD)/xsim/awb_top scripts/reset_xsim.sh awb_top $(FINAL_top) $(FINAL_stats)
+
+# The top's functional modes cut the paths into the partition scan_in pins,
+# which the partition may read only through scan flops enabled by scan_en.
+scan-in-isolation: final-stats
+	$(call orfs,stats) RUN_SCRIPT=$(CURDIR)/scripts/scan_in_isolation.tcl RUN_LOG_NAME_STEM=6_9_scan_in_isolation \
+	  PART_DB=$(WORK_stats)/final.odb run
 
 # Utilization, SLVT share, chain balance and port-register clocks, one
 # corner a session, on the parasitics that sign-off extracted.

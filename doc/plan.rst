@@ -607,14 +607,13 @@ cells. Channels are 10 um at most (9.86 to 9.91 um as placed, because the
 partitions snap to the track grid). The die is the placement's, from
 ``make floorplan-top``, and is fixed at RTL freeze.
 
-The gain calculation and smoothing stand at the west end of the north
-strip, beside the AXI4-Lite registers. Placed freely they spread down the
-west column between the peak search and the gain registers, and the gain
-product missed timing, so the flow gathers them into a 45 x 36 um box there
-after global placement. The search controller's gain registers lie between
-that box and the south margin, and each pipe's output gain registers stand
-in the south margin under the east half of their own partition, next to
-their pins.
+The gain calculation and smoothing stand in the south-west corner of the
+west column. Placed freely they spread down the west column between the
+peak search and the gain registers, and the gain product missed timing, so
+the flow gathers them into a 45 x 36 um box there after global placement.
+The gains run east from the box along the south margin, and each pipe's
+output gain registers stand in the south margin under the east half of
+their own partition, next to their pins.
 
 10.3 Pins
 ---------

@@ -25,9 +25,10 @@ set_output_delay {*}$scan_outside -min 0                [get_ports scan_out*]
 # A partition reads scan_in only while scan_en is high, and the functional
 # modes hold scan_en low by case analysis. The partition's timing view keeps
 # the pin's setup arc without that condition, so the half-cycle path from
-# each lockup latch would be timed at speed. The partition's rtl check
-# proves every register and output with scan_en at 0 and scan_in left free,
-# so no functional path runs through the pin.
+# each lockup latch would be timed at speed. scripts/scan_in_isolation.tcl
+# proves on the routed partition that each scan_in reaches only SI pins of
+# scan flops whose SE comes from scan_en through buffers alone, so no
+# functional path runs through the pin.
 if {$port_clock ne "scan_clk"} {
     set_false_path -to [get_pins u_stats*/scan_in*]
 }

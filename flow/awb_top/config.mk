@@ -46,11 +46,11 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The gain arithmetic is gathered at the west end of the north strip after
-# global placement, and the chains are stitched after that.
+# The gain arithmetic is gathered in the south-west corner after global
+# placement, and the chains are stitched after that.
 export POST_GLOBAL_PLACE_TCL = $(AWB_FLOW_DIR)/gain_region.tcl
 
-# The density then only sets how tightly the engine packs the north strip. At 0.70
-# the strip between the macros and the partition row overflowed
-# horizontally, and the tree's buffers were legalized up to 76 um away.
-export PLACE_DENSITY = 0.60
+# The engine stays packed in the north strip. At 0.60 it spread between
+# the FFT buffers, and global routing of the tree left 15,922 to 19,098
+# gcells of overflow there, against 3,274 at 0.70.
+export PLACE_DENSITY = 0.70

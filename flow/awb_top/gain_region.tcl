@@ -1,23 +1,22 @@
 # ============================================================================
-# gain_region.tcl : gain arithmetic gathered at the west end of the strip
+# gain_region.tcl : gain arithmetic gathered in the south-west corner
 # ============================================================================
 
 # The gain arithmetic and smoothing sit between the peak search in the north
 # strip and the gain registers in the south margin, so global placement
 # spread them through the west column, where the gain product missed by
 # 263 ps after the tree. After global placement their cells are gathered in
-# a box at the west end of the north strip, beside the AXI4-Lite registers
-# and within reach of the peak search. In the south-west corner the same
-# cells were clocked 60 to 200 ps after the tree's mean. The smoothed gains
-# then run to the search controller's gain registers, which global placement
-# leaves between the box and the south margin.
+# a box in the south-west corner, next to the start of the south margin that
+# carries the gains east. At the west end of the north strip the same box
+# gave the longest path of the global route, from the smoothed gains to the
+# search controller's gain registers (-409.5 ps).
 #
 # The cells keep their order from global placement: they are ranked by y
 # into rows of the box and by x along each row, and detailed placement
 # legalizes them. An inclusive region for the same cells stalled global
 # placement (GPL-0307). The set holds the units' registers and the logic
-# cones that feed them, since flat synthesis leaves the cone cells without a
-# unit name. Port buffers stay at their pins.
+# cones that feed only them, since flat synthesis leaves the cone cells
+# without a unit name. Port buffers stay at their pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -25,17 +24,15 @@ set core_x0 [expr { double([$core xMin]) / $dbu }]
 set core_y0 [expr { double([$core yMin]) / $dbu }]
 
 set row_x0 1e30
-set row_y1 0.0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "awb_stats" } {
     set row_x0 [expr { min($row_x0, double([[$inst getBBox] xMin]) / $dbu) }]
-    set row_y1 [expr { max($row_y1, double([[$inst getBBox] yMax]) / $dbu) }]
   }
 }
 
 set region_x0 [expr { $core_x0 + 20.0 }]
 set region_x1 [expr { $row_x0 - 4.0 }]
-set region_y0 [expr { $row_y1 + 10 * 0.27 }]
+set region_y0 [expr { $core_y0 + 15 * 0.27 }]
 set region_y1 [expr { $region_y0 + 36.0 }]
 
 # Seeds and cones

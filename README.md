@@ -19,15 +19,18 @@ review table in `doc/design_review.rst`.
 
 The design is **not signed off**. The partition `awb_stats` is routed, has
 GDS and views, and gives `SIGNOFF PASS` in a full sign-off run at commit
-ae7ba3f (figures in `runs/signoff.csv`). The top `awb_top` is placed, has a clock
-tree, is routed with 8 detailed-route violations left and has a GDS; its
-first full sign-off run fails on timing, slew, clocks, IR drop, one short
-and a gate-level run, each listed in `signoff/pending`
-(`runs/awb_top_signoff.rst`). The top's flow figures come from commit
-8c6899b and its sign-off figures from the layout routed with the settings
-of 7fc94ab. RTL is
-frozen at ae7ba3f (`runs/rtl_freeze.rst`). Each row below names the run and
-commit of its figure.
+ae7ba3f (figures in `runs/signoff.csv`). The top `awb_top` was routed once
+and its first full sign-off run failed on timing, clocks, slew, IR drop,
+routing and LVS, and on three logic checks (`runs/awb_top_signoff.rst`).
+The logic checks (gate-level run, rtl, equiv) pass since 954796a on that
+layout, and the grid and IR sources were fixed at b609f49 (VDD 1.10%, VSS
+1.48% on the first layout rebuilt with them). A second pass through
+placement, the tree, a hold stage of one corner a session and global
+routing is recorded in `runs/awb_top_second_pass.rst`; its last placement
+(figures below) is the one that the flow builds now, and its timing after
+global routing is open. Each miss stands in `signoff/pending`. RTL is
+frozen at ae7ba3f (`runs/rtl_freeze.rst`). Each row below names the run
+and commit of its figure.
 
 The targets and the measured results are listed below.
 
@@ -35,10 +38,11 @@ The targets and the measured results are listed below.
 |---|---|---|---|
 | Core clock at SS, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | `signoff run signoff/awb_stats.toml` at ae7ba3f |
 | Core clock at SS, partition, flat | slack >= 0 | +4.5 ps setup, +10.4 ps hold, all six sessions pass | `scripts/flat_timing.sh --level awb_stats` at ae7ba3f |
-| Core clock at SS, top, placed | WNS >= -44 ps | -191.2 ps (TNS -1,115 ps, open) | `make place-top` at 8c6899b |
-| Core clock at SS, top, after the tree | slack >= 0 | -312.1 ps before routing (open) | `make cts-top` at 8c6899b |
+| Core clock at SS, top, placed | WNS >= -44 ps | +0.7 ps (TNS 0) | `make place-top`, second pass, south-west box |
+| Core clock at SS, top, after the tree | slack >= 0 | setup -237.0 ps, hold +10.0 ps after the hold stage (open) | `make cts-top`, second pass, south-west box |
+| Core clock at SS, top, global route | slack >= 0 | setup -387.7 ps, hold -128.3 ps at FF, 4,177 gcells of overflow (open) | `make grt-top`, second pass, south-west box |
 | Core clock, top, signed off, routed | slack >= 0, every mode and corner | setup -263.0 ps (func SS), hold -176.5 ps on cfg_phase (open) | `signoff run signoff/awb_top.toml` at 7fc94ab |
-| Static IR drop, top share | <= 2.0% | 2.18% VDD, 5.34% VSS (open) | `signoff run signoff/awb_top.toml` at 7fc94ab |
+| Static IR drop, top share | <= 2.0% | 2.18% VDD, 5.34% VSS on the first layout; 1.10% VDD, 1.48% VSS with the grid and sources of b609f49 rebuilt on it (estimate, open until the new layout is routed) | `signoff run signoff/awb_top.toml` at 7fc94ab, `signoff run --only ir` |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS, fed at the 112 M7 landings a rail | `signoff run signoff/awb_stats.toml` at e636868 |
 | Static IR drop, top share (estimate) | <= 2.0% | 1.36% VDD, 0.96% VSS at placement | `make ir-estimate-top` at 5175d8c |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
@@ -62,26 +66,27 @@ the models, mutant bars met at both levels), coverage above 90% at both
 levels in CI, constraints for the modes `func`, `shift` and `mbist` at both
 levels, the flow through detailed placement and the clock tree at both
 levels with scan chains stitched, the partition through routing, GDS,
-views and a passing sign-off run, and `make signoff` with the project's
-own checks (flat timing, chain lists, shift and reset simulations, level
-checks), each seen to fail on a bad input.
+views and a passing sign-off run, the top's gate-level, rtl and equiv
+checks on its first layout, and `make signoff` with the project's own
+checks (flat timing, chain lists, shift and reset simulations, level
+checks, the partition `scan_in` isolation proof), each seen to fail on a
+bad input.
 
-What is open is listed in `signoff/pending` (sign-off items) and below:
+What is open is listed in `signoff/pending` (sign-off items) and below
+(`runs/awb_top_second_pass.rst`, section 9):
 
-- the top's timing: -263.0 ps setup at func SS after routing, at the gain
-  arithmetic in `awb_gain_calc`, which the placer pulled into the west
-  column once the channels between partitions lost most of their rows, and
-  the port-register skew, slew and cfg_phase hold that follow from it
-  (`runs/awb_top_cts.rst`, sections 6 to 8);
-- the top's routing: global routing leaves 3,274 gcells of horizontal
-  overflow in the north strip, and detailed routing 8 violations, one of
-  them a short; the top's IR drop (5.34% VSS);
-- a gate-level run of the top from random starts (`ready_advances` in a
-  partition), not yet traced;
-- flat timing of the hierarchy on the routed top, which fails with the
-  same setup miss and with hold misses on input-port paths
-  (`runs/flat_timing.rst`), and the level checks of the top on its final
-  database, which have not been run.
+- the top's timing after global routing: setup -387.7 ps at SS on SI pins
+  of scan flops, which the functional mode times at speed, and on pixel
+  inputs of `u_stats0`, and hold -128.3 ps at FF on gain arithmetic and
+  output ports, which the hold stage repairs only on placement parasitics;
+- the skew at the top's port registers: the gain registers in the south
+  margin arrive at 672 to 726 ps at SS, against a mean of 638 ps for the
+  engine's registers and a window of 44.4 ps;
+- the top's routing: the north strip overflows horizontally around the
+  FFT buffers (4,177 gcells after global routing), and the routed top with
+  the new grid, its IR drop, DRC and LVS have not been signed off;
+- flat timing of the hierarchy and the level checks of the top on a routed
+  top that passes, which have not been run on the second pass.
 
 Each run and its figures are recorded in `runs/runs.rst`.
 
