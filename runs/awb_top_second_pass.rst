@@ -202,6 +202,12 @@ South-west box, 0.70, tree and hold        -237.0 ps   +10.0 ps    n/a
 South-west box, 0.70, global route         -387.7 ps   -128.3 ps   4,177
 =========================================  ==========  ==========  ========
 
+Detailed routing of the last run (``make final-top``) went from 16,669
+violations after its first iteration to 246 after the fourth, 43 after the
+14th and 35 after the 29th, about 55 minutes in, and was stopped there to
+land this record, so the second pass has no final database, GDS or
+sign-off run yet.
+
 Slack after the tree is from the flow's hold stage (one corner a session,
 placement parasitics). The south-west box's route at density 0.60 was a
 global route of its tree database in a session of its own, with the

@@ -40,6 +40,7 @@ global rt., box north   awb_top    9a4ec46  global rt.  -409.5  -210,545  -90.2 
 place, box SW, 0.70     awb_top    (work)   placement   +0.7    0.0       -10.8   n/a       n/a  75,962  awb_top_second_pass.rst
 tree, box SW, 0.70      awb_top    (work)   clock tree  -237.0  -25,899   +10.0   n/a       n/a  75,962  awb_top_second_pass.rst
 global rt., SW, 0.70    awb_top    (work)   global rt.  -387.7  -113,772  -128.3  4,177     n/a  75,962  awb_top_second_pass.rst
+detail rt., SW, 0.70    awb_top    af003d8  detail rt.  n/a     n/a       n/a     4,177     35   75,962  awb_top_second_pass.rst
 reset X simulation      both       d6bdbab  synthesis   n/a     n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a     n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a     n/a       n/a     n/a       n/a  n/a     scan.rst

@@ -27,8 +27,9 @@ layout, and the grid and IR sources were fixed at b609f49 (VDD 1.10%, VSS
 1.48% on the first layout rebuilt with them). A second pass through
 placement, the tree, a hold stage of one corner a session and global
 routing is recorded in `runs/awb_top_second_pass.rst`; its last placement
-(figures below) is the one that the flow builds now, and its timing after
-global routing is open. Each miss stands in `signoff/pending`. RTL is
+(figures below) is the one that the flow builds now, its timing after
+global routing is open, and its detailed route was stopped at 35
+violations after 29 iterations, so it has no final database yet. Each miss stands in `signoff/pending`. RTL is
 frozen at ae7ba3f (`runs/rtl_freeze.rst`). Each row below names the run
 and commit of its figure.
 
