@@ -145,24 +145,27 @@ CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(D
   $(wildcard constraints/$(DESIGN_$(1))/*.sdc)
 
 # Hold repair of a level that has a hold script, one corner and mode a
-# session, slow corner first
+# session, slow corner first: $(2) is the database, $(3) the log prefix and
+# $(4) the parasitics (placement after the tree, global_routing after the
+# global route).
 HOLD_SESSIONS := slow:func slow:shift fast:func fast:shift
 hold_stage = $(if $(wildcard flow/$(DESIGN_$(1))/hold.tcl),$(foreach session,$(HOLD_SESSIONS), \
   $(call orfs_backend,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN_$(1))/hold.tcl \
-    RUN_LOG_NAME_STEM=4_2_hold_$(subst :,_,$(session)) HOLD_DB=$(RESULTS_$(1))/4_cts.odb \
+    RUN_LOG_NAME_STEM=$(3)_$(subst :,_,$(session)) HOLD_DB=$(RESULTS_$(1))/$(2) HOLD_PARASITICS=$(4) \
     HOLD_CORNER=$(word 1,$(subst :, ,$(session))) HOLD_MODE=$(word 2,$(subst :, ,$(session))) run &&) true)
 
 define backend_stages
 $(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
-	$(call hold_stage,$(1))
+	$(call hold_stage,$(1),4_cts.odb,4_2_hold,placement)
 	cp $(RESULTS_$(1))/4_cts.odb $(WORK_$(1))/cts.odb
 	cp $$< $$@
 
-$(eval $(call content_stamp,$(1),grt,$(call stamp,$(1),cts).done,$(call stamp,$(1),cts).done $(wildcard flow/$(DESIGN_$(1))/route_pre.tcl),))
+$(eval $(call content_stamp,$(1),grt,$(call stamp,$(1),cts).done,$(call stamp,$(1),cts).done $(wildcard flow/$(DESIGN_$(1))/route_pre.tcl flow/$(DESIGN_$(1))/hold.tcl),))
 $(call stamp,$(1),grt).done: $(call stamp,$(1),grt).sha
 	$(call orfs_backend,$(1)) do-5_1_grt
+	$(call hold_stage,$(1),5_1_grt.odb,5_1_hold,global_routing)
 	cp $(RESULTS_$(1))/5_1_grt.odb $(WORK_$(1))/grt.odb
 	cp $$< $$@
 
@@ -350,11 +353,15 @@ reset-xsim: final-stats final-top
 	XSIM_DIR=$(BUILD)/xsim/awb_stats scripts/reset_xsim.sh awb_stats $(FINAL_stats)
 	XSIM_DIR=$(BUILD)/xsim/awb_top scripts/reset_xsim.sh awb_top $(FINAL_top) $(FINAL_stats)
 
-# The top's functional modes cut the paths into the partition scan_in pins,
-# which the partition may read only through scan flops enabled by scan_en.
-scan-in-isolation: final-stats
+# The functional modes cut the paths into the partition scan_in pins and
+# the setup checks of the scan flops' SI pins, which hold only if every
+# scan flop's SE comes from scan_en and a partition reads scan_in only
+# through such flops.
+scan-in-isolation: final-stats final-top
 	$(call orfs,stats) RUN_SCRIPT=$(CURDIR)/scripts/scan_in_isolation.tcl RUN_LOG_NAME_STEM=6_9_scan_in_isolation \
-	  PART_DB=$(WORK_stats)/final.odb run
+	  SCAN_DB=$(WORK_stats)/final.odb SCAN_PORTS=1 run
+	$(call orfs,top) RUN_SCRIPT=$(CURDIR)/scripts/scan_in_isolation.tcl RUN_LOG_NAME_STEM=6_9_scan_in_isolation \
+	  SCAN_DB=$(WORK_top)/final.odb SCAN_PORTS=0 run
 
 # Utilization, SLVT share, chain balance and port-register clocks, one
 # corner a session, on the parasitics that sign-off extracted.

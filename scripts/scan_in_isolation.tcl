@@ -1,14 +1,19 @@
 # ============================================================================
-# scan_in_isolation.tcl : partition scan_in read only through scan flops
+# scan_in_isolation.tcl : scan inputs read only through scan flops in shift
 # ============================================================================
 
-# The top's functional modes cut every path into a partition's scan_in pins.
-# That holds when each scan_in port reaches only the SI pins of scan flops,
-# through buffers and inverters, and every such flop's SE pin is driven from
-# scan_en through buffers alone, so that SE is low whenever scan_en is.
-# SDFH passes D when SE is low. make scan-in-isolation runs it on the
-# routed partition.
-read_db $::env(PART_DB)
+# The functional modes (func, mbist) hold scan_en low by case analysis and
+# cut two kinds of path that only shift uses:
+#   - every path into a partition's scan_in pins;
+#   - the setup check of every scan flop's SI pin, which the kit's scan
+#     flops carry without an SE condition.
+# Both hold when every scan flop's SE pin is driven from scan_en through
+# buffers and an even number of inverters, so that SE is low whenever
+# scan_en is and the flop passes D; for a partition, each scan_in port must
+# also reach only SI pins of such flops. SDFH passes D when SE is low.
+# make scan-in-isolation runs it on the routed partition and the routed top
+# (SCAN_DB, and SCAN_PORTS=1 for the partition's scan_in ports).
+read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
 set failures 0
@@ -26,7 +31,7 @@ proc is_repeater { inst } {
 proc source_of { iterm } {
   set inversions 0
   set net [$iterm getNet]
-  for { set depth 0 } { $depth < 32 } { incr depth } {
+  for { set depth 0 } { $depth < 4096 } { incr depth } {
     if { $net eq "NULL" } {
       return [list NULL $inversions]
     }
@@ -56,8 +61,9 @@ proc source_of { iterm } {
 
 set ports 0
 set loads 0
+set check_ports [expr { [info exists ::env(SCAN_PORTS)] && $::env(SCAN_PORTS) }]
 foreach bterm [$block getBTerms] {
-  if { ![string match scan_in* [$bterm getName]] } {
+  if { !$check_ports || ![string match scan_in* [$bterm getName]] } {
     continue
   }
   incr ports
@@ -95,11 +101,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-if { $ports == 0 } {
+# Every scan flop of the database
+set flops 0
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr flops
+  lassign [source_of [$inst findITerm SE]] source inversions
+  if { $source ne "scan_en" || $inversions % 2 != 0 } {
+    fail "[$inst getName]/SE comes from $source with $inversions inversions, not from scan_en"
+  }
+}
+
+if { $flops == 0 } {
+  fail "no scan flop in [$block getName]"
+}
+if { [info exists ::env(SCAN_PORTS)] && $::env(SCAN_PORTS) && $ports == 0 } {
   fail "no scan_in port in [$block getName]"
 }
-puts [format "scan_in_isolation: %s, %d scan_in ports, %d loads, %d failures" \
-  [$block getName] $ports $loads $failures]
+puts [format "scan_in_isolation: %s, %d scan flops checked, %d scan_in ports, %d loads, %d failures" \
+  [$block getName] $flops $ports $loads $failures]
 if { $failures > 0 } {
   exit 1
 }

@@ -32,3 +32,17 @@ set_output_delay {*}$scan_outside -min 0                [get_ports scan_out*]
 if {$port_clock ne "scan_clk"} {
     set_false_path -to [get_pins u_stats*/scan_in*]
 }
+
+# Scan flop SI pins outside shift
+# The kit's scan flops carry the SI setup check without an SE condition, so
+# with scan_en held low each chain link, hold buffers from shift included,
+# would be timed at the core clock. A scan flop passes D while SE is low, and
+# scripts/scan_in_isolation.tcl proves on both routed levels that every scan
+# flop's SE comes from scan_en through buffers and an even number of
+# inverters. Only the setup check is cut; hold at SI stays timed in every
+# mode. The synthesized netlist has no scan flops yet, so the cut is made
+# only where SI pins exist.
+set scan_si_pins [get_pins -quiet -hierarchical */SI]
+if {$port_clock ne "scan_clk" && [llength $scan_si_pins] > 0} {
+    set_false_path -setup -to $scan_si_pins
+}

@@ -6,7 +6,10 @@
 # crossings between core_clk and cfg_clk, because with both corners loaded
 # their clock latencies mix (clock.tcl). This stage repairs them with one
 # corner loaded, as sign-off times them. The slow corner runs first, so its
-# setup is guarded while it adds delay.
+# setup is guarded while it adds delay. It runs after the tree on placement
+# parasitics and again after global routing on global-route parasitics
+# (HOLD_PARASITICS = global_routing), where the new cells' nets are routed
+# incrementally so that detailed routing finds a guide for each.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(HOLD_CORNER)
@@ -19,7 +22,21 @@ read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set parasitics placement
+if { [info exists ::env(HOLD_PARASITICS)] && $::env(HOLD_PARASITICS) ne "" } {
+  set parasitics $::env(HOLD_PARASITICS)
+}
+if { $parasitics ni {placement global_routing} } {
+  utl::error FLW 992 "hold: HOLD_PARASITICS must be placement or global_routing, not $parasitics"
+}
+if { $parasitics eq "global_routing" } {
+  if { ![grt::have_routes] } {
+    utl::error FLW 993 "hold: [file tail $::env(HOLD_DB)] has no global route"
+  }
+  # The routing layers and adjustments of the global-route stage
+  source $::env(FASTROUTE_TCL)
+}
+estimate_parasitics -$parasitics
 
 utl::info FLW 990 [format "hold: %s %s before, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -33,6 +50,9 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+if { $parasitics eq "global_routing" } {
+  global_route -start_incremental
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 foreach inst [$block getInsts] {
@@ -50,8 +70,11 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
+if { $parasitics eq "global_routing" } {
+  global_route -end_incremental
+}
 
-estimate_parasitics -placement
+estimate_parasitics -$parasitics
 utl::info FLW 991 [format "hold: %s %s after, setup %.1f ps, hold %.1f ps, %d cells" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min] \
   [llength [$block getInsts]]]

@@ -2,6 +2,11 @@
 # route_pre.tcl : top global route settings
 # ============================================================================
 
+# Routing layers
+# The floorplan stage set the layers from config.mk (M2 to M7). The route
+# takes them again from backend.mk, which allows M8 and M9.
+source $::env(FASTROUTE_TCL)
+
 # Incremental routes on a congested top
 # The flow's incremental routes after repair stop with GRT-0116 while the
 # overflow is left in, even with -allow_congestion on the first route. They
