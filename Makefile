@@ -162,7 +162,7 @@ $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	cp $(RESULTS_$(1))/4_cts.odb $(WORK_$(1))/cts.odb
 	cp $$< $$@
 
-$(eval $(call content_stamp,$(1),grt,$(call stamp,$(1),cts).done,$(call stamp,$(1),cts).done $(wildcard flow/$(DESIGN_$(1))/route_pre.tcl flow/$(DESIGN_$(1))/hold.tcl),))
+$(eval $(call content_stamp,$(1),grt,$(call stamp,$(1),cts).done,$(call stamp,$(1),cts).done $(wildcard flow/$(DESIGN_$(1))/route_pre.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/fastroute.tcl),))
 $(call stamp,$(1),grt).done: $(call stamp,$(1),grt).sha
 	$(call orfs_backend,$(1)) do-5_1_grt
 	$(call hold_stage,$(1),5_1_grt.odb,5_1_hold,global_routing)
@@ -175,7 +175,7 @@ $(call stamp,$(1),route).done: $(call stamp,$(1),route).sha
 	cp $(RESULTS_$(1))/5_route.odb $(WORK_$(1))/routed.odb
 	cp $$< $$@
 
-$(eval $(call content_stamp,$(1),final,$(call stamp,$(1),route).done,$(call stamp,$(1),route).done,))
+$(eval $(call content_stamp,$(1),final,$(call stamp,$(1),$(ROUTED_STAGE_$(1))).done,$(call stamp,$(1),$(ROUTED_STAGE_$(1))).done,))
 $(call stamp,$(1),final).done: $(call stamp,$(1),final).sha
 	$(call orfs_backend,$(1)) do-finish do-gds
 	cp $(RESULTS_$(1))/6_final.odb $(WORK_$(1))/final.odb
@@ -183,7 +183,34 @@ $(call stamp,$(1),final).done: $(call stamp,$(1),final).sha
 	cp $$< $$@
 endef
 
-# Last-violation round
+# Last-violation round of the top
+# The routed top is extracted and repaired one corner and mode a session,
+# slow corner first, as sign-off times it (eco.tcl). A session with no
+# violation leaves the database as it is; one with a repair routes the
+# touched nets again. The round starts from the routed database that the
+# route stage kept, so it repeats when only eco.tcl changes.
+# The round is not yet part of the build, and the final stage reads the
+# routed database directly: it has run one session, on a copy of a layout
+# with signals on M8 and M9 (runs/awb_top_third_pass.rst, section 6).
+ECO_SESSIONS := slow:func:1 slow:shift:0 fast:func:0 fast:shift:0
+ROUTED_STAGE_stats := route
+ROUTED_STAGE_top   := route
+
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl,))
+$(call stamp,top,eco).done: $(call stamp,top,eco).sha
+	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
+	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \
+	  RUN_SCRIPT=$(CURDIR)/flow/awb_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(word 1,$(subst :, ,$(session)))_$(word 2,$(subst :, ,$(session)))_$(step) \
+	  ECO_DB=$(RESULTS_top)/5_route.odb ECO_CORNER=$(word 1,$(subst :, ,$(session))) ECO_STEP=$(step) \
+	  ECO_MODE=$(word 2,$(subst :, ,$(session))) ECO_SETUP=$(word 3,$(subst :, ,$(session))) run && )) true
+	cp $(RESULTS_top)/5_route.odb $(WORK_top)/eco.odb
+	cp $< $@
+
+.PHONY: eco-top
+eco-top: $(call stamp,top,eco).done
+
+# Last-violation round of the partition
 # The routed partition is repaired once more from its extracted parasitics
 # only if a violation remains; otherwise the database is written unchanged.
 $(WORK_stats)/eco.odb: $(call stamp,stats,final).done flow/awb_stats/eco.tcl

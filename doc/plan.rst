@@ -639,10 +639,8 @@ Each pipe's 125 pins lie below its own partition.
 11 Power grid and IR drop
 =========================
 
-The partitions route on M1 to M6. The top places its cells with M2 to M7 as
-routing layers and routes signals on M2 to M9: M8 is the only horizontal
-layer over the FFT buffers besides M6, and the grid's M8 and M9 straps
-leave 68% of each layer free. Both levels use M1 and M2 rails and M5 and M6
+The partitions route on M1 to M6, the top routes signals up to M7, and M8
+and M9 carry power only. Both levels use M1 and M2 rails and M5 and M6
 straps. A partition's supply pins are its M6 straps. The top places M7
 supply straps over the partitions, connected to every partition M6 strap
 and to M8, and keeps the M7 tracks between them for the gains. M8 and M9

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Routing layers
-# The floorplan stage set the layers from config.mk (M2 to M7). The route
-# takes them again from backend.mk, which allows M8 and M9.
+# The floorplan stage stored the platform's layer adjustments. The route
+# takes the top's own from fastroute.tcl (backend.mk).
 source $::env(FASTROUTE_TCL)
 
 # Incremental routes on a congested top

@@ -1,0 +1,211 @@
+# ============================================================================
+# eco.tcl : top last-violation round on the routed database, one corner and
+#           mode a session
+# ============================================================================
+
+# The hold stage after global routing times the top on global-route
+# parasitics. This round reads the routed database with its extracted
+# parasitics and repairs what is still missed with one corner and mode
+# loaded, as sign-off times them (with several corners loaded cfg_clk's
+# latency mixes the corners). New and resized cells are legalized with
+# every other cell locked, the wires of the nets whose pins changed are
+# destroyed and routed again, and the fill is put back. A session with no
+# violation leaves the database unchanged.
+#
+# Each session runs twice. ECO_STEP = extract reads the database, extracts
+# it and writes the SPEF; ECO_STEP = repair reads the database and that
+# SPEF and repairs. Extraction and detailed routing must not share a
+# session: after extract_parasitics the detailed router took up every net
+# of the routed top again (577,486 violations at 30% of its first
+# iteration, with five nets' wires removed), where the same five nets
+# without the extraction routed with none (runs/awb_top_third_pass.rst).
+#
+#   ECO_DB      database, read and written in place
+#   ECO_CORNER  slow or fast
+#   ECO_MODE    func, shift or mbist
+#   ECO_STEP    extract or repair
+#   ECO_SETUP   1 to repair setup as well as hold (slow corner)
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set corner $::env(ECO_CORNER)
+set mode   $::env(ECO_MODE)
+set step   $::env(ECO_STEP)
+if { $step ni {extract repair} } {
+  utl::error FLW 989 "eco: ECO_STEP must be extract or repair, not $step"
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ECO_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed database. The kit has one rule set.
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_${corner}_${mode}.spef]
+if { $step eq "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  utl::info FLW 988 "eco: $mode $corner extracted to [file tail $spef]"
+  exit
+}
+if { ![file readable $spef] } {
+  utl::error FLW 987 "eco: $spef not found; run ECO_STEP=extract first"
+}
+# Nets that the repair changes are estimated from placement. With the
+# global-route estimate the resizer's update of a routed net stopped in
+# the global router (removeWireUsage, signal 6). The placement estimate is
+# set first and the SPEF then read over it, so every unchanged net keeps
+# its extracted parasitics.
+estimate_parasitics -placement
+read_spef $spef
+
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+utl::info FLW 995 [format "eco: %s %s before, setup %.1f ps, hold %.1f ps" $mode $corner \
+  $setup_before $hold_before]
+
+set repair_setup [expr { [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) == 1 }]
+if { $hold_before >= 0 && (!$repair_setup || $setup_before >= 0) } {
+  utl::info FLW 996 "eco: $mode $corner has no violation, database left as it is"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Global-route guides of every net. The old guides are put back on every
+# net whose pins did not change after the incremental global route, so
+# that the detailed router finds each untouched net inside the guides that
+# it was routed in, whatever the incremental route did with them.
+proc guide_snapshot { block } {
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set list {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend list [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $list
+  }
+  return $guides
+}
+
+proc guide_restore { block guides touched } {
+  set restored 0
+  dict for {name list} $guides {
+    if { [dict exists $touched $name] } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    $net clearGuides
+    foreach item $list {
+      lassign $item layer via_layer x0 y0 x1 y1 congested jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    incr restored
+  }
+  return $restored
+}
+
+set guides [guide_snapshot $block]
+remove_fillers
+global_route -start_incremental
+# Buffer removal is left out: on this routed database it crashed the
+# resizer (signal 11 in UnbufferMove), and removing a routed buffer would
+# reroute more nets than it saves.
+if { $repair_setup && $setup_before < 0 } {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+}
+if { $hold_before < 0 } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] \
+         || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 997 "eco: $mode $corner, [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
+global_route -end_incremental
+set restored [guide_restore $block $guides $touched]
+utl::info FLW 994 "eco: $mode $corner, old guides put back on $restored nets"
+
+# ----------------------------------------------------------------------------
+# Route, fill and write
+# ----------------------------------------------------------------------------
+# The router's settings of the flow's detailed-route stage
+set_thread_count $::env(NUM_CORES)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_${mode}_drc.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) ne "" } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${corner}_${mode}_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 999 "eco: $mode $corner left unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+utl::info FLW 998 [format "eco: %s %s repaired, %d cells; the next session extracts the result" \
+  $mode $corner [llength [$block getInsts]]]
+
+write_db $::env(ECO_DB)

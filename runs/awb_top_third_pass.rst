@@ -1,0 +1,206 @@
+==============================================
+awb_top: third pass, routed and signed off
+==============================================
+
+1. Starting point
+=================
+
+The second pass (``runs/awb_top_second_pass.rst``) ended with a placement
+that met timing (+0.7 ps at SS, south-west box, density 0.70), but its
+global route overflowed by 4,177 gcells in the north strip, its setup after
+global routing read -387.7 ps on the SI pins of scan flops and on pixel
+inputs, and its detailed route was stopped at 35 violations. This pass
+keeps that placement and changes what follows it:
+
+- Signals route up to M9 (``flow/awb_top/backend.mk``). The grid's M8 and
+  M9 straps take 3.2 um of each 10 um, so M8 adds a horizontal layer over
+  the whole die, where the strip had only M2, M4 and M6 beside the FFT
+  buffers. Placement keeps M7 as its top layer.
+- The setup checks of the scan flops' SI pins are cut in the functional and
+  MBIST modes (``constraints/awb_top/ports_scan.sdc``). The kit's scan flops
+  carry the SI check without an SE condition, so with ``scan_en`` held low
+  the chains were timed at speed. The cut holds only if every scan flop's
+  SE comes from ``scan_en`` through buffers and an even number of
+  inversions, which ``scripts/scan_in_isolation.tcl`` proves on the final
+  database in ``make signoff``; it was seen to fail on a database whose
+  ``gain0_data[0]`` scan flop had its SE moved onto a data net.
+- Hold is repaired once more after global routing, on global-route
+  parasitics, one corner and mode a session (``flow/awb_top/hold.tcl``),
+  and the flow's own repair after global routing runs.
+- A last-violation round on the routed database (``flow/awb_top/eco.tcl``,
+  ``make eco-top``) extracts the layout and repairs setup and hold one
+  corner and mode a session, then routes the touched nets again.
+
+Every figure below comes from the build of ``make final-top`` on a new
+machine, from the committed files, with eight threads. The rebuilt
+partition gave the same sign-off figures as at ae7ba3f (SIGNOFF PASS,
+setup +4.5 ps at SS, hold +10.4 ps at FF), and the top's placement
+repeated the second pass's last placement exactly (``make place-top``:
+setup +0.7 ps at SS, TNS 0, hold -10.8 ps at FF with ideal clocks, 37,557
+cells, 5.4% SLVT, 49.3% utilization with the partitions).
+
+2. Tree and hold stage
+======================
+
+Sessions of one corner and mode each on placement parasitics, after the
+tree (``4_2_hold_*`` logs):
+
+=======  ======  ============  ===========  ===========  =======
+Mode     Corner  Setup         Hold before  Hold after   Cells
+=======  ======  ============  ===========  ===========  =======
+func     SS      -115.3 ps     -70.7 ps     +12.2 ps     48,793
+shift    SS      +379.6 ps     +22.1 ps     +22.1 ps     48,793
+func     FF      +124.8 ps     -58.5 ps     +10.1 ps     49,168
+shift    FF      +623.7 ps     -47.8 ps     +10.1 ps     49,173
+=======  ======  ============  ===========  ===========  =======
+
+3. Global route
+===============
+
+With M8 and M9 open to signals the global route has no overflow (the
+second pass had 4,177 gcells with M7 on top)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1220343        204980           16.80%             0 /  0 /  0
+   M3             1532614        198849           12.97%             0 /  0 /  0
+   M4             1177620        148329           12.60%             0 /  0 /  0
+   M5             1181572         34022            2.88%             0 /  0 /  0
+   M6              807639        119979           14.86%             0 /  0 /  0
+   M7             1012482         25072            2.48%             0 /  0 /  0
+   M8             1131661         93192            8.23%             0 /  0 /  0
+   M9             1119608          1782            0.16%             0 /  0 /  0
+   Total          9183539        826205            9.00%             0 /  0 /  0
+
+The flow's repair after global routing (both corners loaded) worked on 201
+setup endpoints, resized 102 cells and added 198 hold buffers in 167 s.
+The hold stage then read, on global-route parasitics (``5_1_hold_*``):
+
+=======  ======  ============  ===========  ===========  =======
+Mode     Corner  Setup         Hold before  Hold after   Cells
+=======  ======  ============  ===========  ===========  =======
+func     SS      -45.4 ps      +9.1 ps      +13.9 ps     49,385
+shift    SS      +390.1 ps     +20.8 ps     +20.8 ps     49,385
+func     FF      +124.3 ps     -24.7 ps     +10.0 ps     49,486
+shift    FF      +634.8 ps     +10.4 ps     +10.4 ps     49,486
+=======  ======  ============  ===========  ===========  =======
+
+A probe session on the same database (func, SS, global-route parasitics)
+gave the worst setup paths into ``u_stats0`` from ``pix0_tvalid``
+(-45.4 ps), into ``u_clock_div.enable`` (-38.3 ps), from ``pix0_tlast``
+(-22.3 ps) and into the bias map's write data (-9 ps), TNS -132.3 ps. The
+partitions' clock pins are reached at 305.8 to 413.6 ps at SS, against a
+mean of 619.2 ps at the engine's registers, so a pixel input into the
+earliest partition has the least time.
+
+4. Detailed route and sign-off with signals on M8 and M9
+========================================================
+
+The detailed route of that global route took 27 min 36 s on eight threads
+and ended with 0 violations and 0 antenna violations (18,719 violations
+after the first iteration). The final stage wrote the database and the
+GDS, and ``signoff run signoff/awb_top.toml`` on them (every check, every
+mode at SS, TT and FF, 12 jobs) ended ``SIGNOFF FAIL``: 22 checks passed,
+among them gatesim (24 of 24 on the synthesized and the final netlist),
+equiv (4,899 registers and 1,262 macro inputs proved), rtl, structure,
+crossings, sdc, constrained, exceptions, parasitics, power (83.8 mW at TT
+on the workload), mutants and coverage. What failed:
+
+==========  =============================================================
+Check       Result
+==========  =============================================================
+routing     top_layer: 799 nets above M7 (the specification gives the top
+            M2 to M7 and keeps M8 and M9 for power); shorts, opens and
+            rules clean
+drc         M8.S.4 (6), M8.S.5 (422) and M9.S.5 (13): signal wires beside
+            the grid's straps on M8 and M9
+slack       setup -10.4 ps at func and mbist SS,
+            ``u_axil_regs.cfg_smooth[0]`` to
+            ``u_search.u_gain_smooth.step[9]`` (6 endpoints, 42.5 ps in
+            all); hold -8.6 ps at shift SS, -3.6 ps at TT and -0.8 ps at
+            FF, ``pix2_tdata[11]`` and ``[23]`` into ``u_stats2``
+            (13 endpoints at SS)
+clocks      port-register skew 75.4 ps at SS against 44.4 ps
+            (``gain2_data[42]`` register at 638.9 ps, mean 563.5 ps, 34 of
+            135 port registers over); clock-pin slew 93.3 ps at TT against
+            60 ps on 18 pins of the ``tck`` and ``cfg_clk`` trees
+            (``u_mbist_sync.status_fail[22]``)
+electrical  slew over 320 ps on 217 pins at SS (worst 452.7 ps at
+            ``_45139_/A2``) and on one pin at TT and FF
+ir          passes: VDD 1.12% and VSS 1.64% against 2.0%; the check
+            failed only because the open row for the first layout's drop
+            was still listed
+lvs         passes: no short, no open among 43,111 nets, every port
+            labelled; failed only on the stale open row
+record      figures differ from those recorded for the first layout
+==========  =============================================================
+
+Against the first layout (``runs/awb_top_signoff.rst``) setup went from
+-263.0 to -10.4 ps, hold from -176.5 to -8.6 ps, port-register skew from
+151.6 to 75.4 ps, clock-pin slew at TT from 202 to 93.3 ps, pins over the
+slew limit at SS from 567 to 217, the static drop from 2.18% / 5.34% to
+1.12% / 1.64%, and the short and the 12 M6 shorts are gone. The layout
+breaks the specification's layer allotment, though, so it is not the one
+that the flow builds: the next section routes the same tree on M2 to M7.
+
+5. Global route on M2 to M7
+===========================
+
+The platform takes 25% of every layer's tracks off in the global route.
+Standalone global routes of the same tree with M7 on top (30 congestion
+iterations, ``cts.odb`` of this build) gave:
+
+===========================================  ========
+Adjustments                                  Overflow
+===========================================  ========
+25% on M2 to M7 (the platform's)             (stopped at iteration 19 of 30)
+M2 25%, M3 to M7 10%                         2 gcells
+M2 25%, M3 and M5 15%, M4 15%, M6 5%, M7 10% 28 gcells
+===========================================  ========
+
+The second pass's detailed route had brought the layout with 4,177 gcells
+of overflow at 25% down to 35 violations, so the router finds more room
+above M2 than 25% leaves. The flow now takes M3 to M7 at 10% and M2 at 25%
+(``flow/awb_top/fastroute.tcl``), which the global route, the hold stage
+and the last-violation round read. In the flow's own run the global route
+(679 s) left 8 gcells of overflow (M4 7, M6 1)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1220343        218216           17.88%             0 /  0 /  0
+   M3             1801159        245635           13.64%             0 /  0 /  0
+   M4             1324036        195789           14.79%             1 /  0 /  7
+   M5             1338146         61057            4.56%             0 /  0 /  0
+   M6             1047991        152163           14.52%             1 /  0 /  1
+   M7             1046626          5251            0.50%             0 /  0 /  0
+   Total          7778301        878111           11.29%             2 /  0 /  8
+
+With the wires held below M8 the flow's repair after global routing
+started from -399.8 ps on 1,981 endpoints (``u_axil_regs.s_axil_rdata[3]``,
+TNS -174.3 ns, both corners loaded), against -286.1 ps on 201 endpoints
+with M8 and M9 open.
+
+6. The last-violation round
+===========================
+
+``flow/awb_top/eco.tcl`` was first run on the routed database of section
+4 (func, SS, setup and hold). Its findings, each from that run or a probe
+on a copy of the same database:
+
+- The extracted layout read setup -25.6 ps (9 endpoints, worst
+  ``u_stats0/pix_tvalid``) and hold +12.6 ps at SS.
+- ``repair_timing -setup`` stopped with signal 11 in the resizer's buffer
+  removal (``UnbufferMove``). Buffer removal is now left out.
+- With extraction and detailed routing in one session, the detailed
+  router took up every net again: 576,736 violations at 30% of its first
+  iteration. A probe that only removed five nets' wires and routed them
+  had none; the same probe with ``extract_parasitics`` first had 577,486.
+  Extraction now runs in a session of its own, which writes the SPEF that
+  the repair session reads.
+- With the global-route estimate for changed nets, the resizer's update
+  stopped in the global router (``removeWireUsage``, signal 6) when the
+  session's layers stopped below the layout's top wires. The repair
+  session now estimates changed nets from placement and reads the SPEF
+  over that.
+- With those changes the session (layers up to M9, as that layout has)
+  resized 13 cells (3 up, 10 to a faster threshold voltage), moved 10 by
+  at most 0.6 um, took setup from -25.6 to -20.7 ps on its own estimate,
+  rerouted 30 nets, and the detailed route ended with 0 violations.
