@@ -152,7 +152,7 @@ iterations, ``cts.odb`` of this build) gave:
 ===========================================  ========
 Adjustments                                  Overflow
 ===========================================  ========
-25% on M2 to M7 (the platform's)             (stopped at iteration 19 of 30)
+25% on M2 to M7 (the platform's)             2,697 gcells
 M2 25%, M3 to M7 10%                         2 gcells
 M2 25%, M3 and M5 15%, M4 15%, M6 5%, M7 10% 28 gcells
 ===========================================  ========
