@@ -189,9 +189,11 @@ endef
 # violation leaves the database as it is; one with a repair routes the
 # touched nets again. The round starts from the routed database that the
 # route stage kept, so it repeats when only eco.tcl changes.
-# The round is not yet part of the build, and the final stage reads the
-# routed database directly: it has run one session, on a copy of a layout
-# with signals on M8 and M9 (runs/awb_top_third_pass.rst, section 6).
+# Each session runs twice: once to extract, once to repair on the SPEF,
+# since extraction and detailed routing must not share a session
+# (runs/awb_top_third_pass.rst, section 6). The round is not yet part of
+# the build, and the final stage reads the routed database directly: it
+# has run one session, on a copy of the layout with signals on M8 and M9.
 ECO_SESSIONS := slow:func:1 slow:shift:0 fast:func:0 fast:shift:0
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := route
@@ -407,7 +409,7 @@ level-checks: chain-lists
 # Layout pictures
 # ----------------------------------------------------------------------------
 .PHONY: images
-images: runs/awb_stats_place.png runs/awb_top_place.png runs/awb_stats_route.png
+images: runs/awb_stats_place.png runs/awb_top_place.png runs/awb_stats_route.png runs/awb_top_route.png
 
 runs/awb_%_place.png: $(BUILD)/awb_%/stamp/place.done flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl \

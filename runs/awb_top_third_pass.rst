@@ -1,6 +1,6 @@
-==============================================
-awb_top: third pass, routed and signed off
-==============================================
+===================================================
+awb_top: third pass, routed, with full sign-off runs
+===================================================
 
 1. Starting point
 =================
@@ -149,13 +149,13 @@ The platform takes 25% of every layer's tracks off in the global route.
 Standalone global routes of the same tree with M7 on top (30 congestion
 iterations, ``cts.odb`` of this build) gave:
 
-===========================================  ========
-Adjustments                                  Overflow
-===========================================  ========
-25% on M2 to M7 (the platform's)             2,697 gcells
-M2 25%, M3 to M7 10%                         2 gcells
-M2 25%, M3 and M5 15%, M4 15%, M6 5%, M7 10% 28 gcells
-===========================================  ========
+==============================================  ========
+Adjustments                                     Overflow
+==============================================  ========
+25% on M2 to M7 (the platform's)                2,697 gcells
+M2 25%, M3 to M7 10%                            2 gcells
+M2 25%, M3 and M5 15%, M4 15%, M6 5%, M7 10%    28 gcells
+==============================================  ========
 
 The second pass's detailed route had brought the layout with 4,177 gcells
 of overflow at 25% down to 35 violations, so the router finds more room
@@ -176,7 +176,10 @@ and the last-violation round read. In the flow's own run the global route
 With the wires held below M8 the flow's repair after global routing
 started from -399.8 ps on 1,981 endpoints (``u_axil_regs.s_axil_rdata[3]``,
 TNS -174.3 ns, both corners loaded), against -286.1 ps on 201 endpoints
-with M8 and M9 open.
+with M8 and M9 open. Each of its moves waited on the incremental global
+route: it had made about 880 moves in 20 minutes, with the worst slack
+stuck at -382.4 ps, when it was stopped, and the flow now leaves that
+repair out (section 7).
 
 6. The last-violation round
 ===========================
@@ -204,3 +207,120 @@ on a copy of the same database:
   resized 13 cells (3 up, 10 to a faster threshold voltage), moved 10 by
   at most 0.6 um, took setup from -25.6 to -20.7 ps on its own estimate,
   rerouted 30 nets, and the detailed route ended with 0 violations.
+
+7. The flow at M2 to M7, routed and signed off
+==============================================
+
+The flow of this record's last commit builds the top on M2 to M7. With M7
+on top the flow's repair after global routing had to be left out (section
+5; ``SKIP_INCREMENTAL_REPAIR = 1``), so after the global route only the
+hold stage ran, on global-route parasitics (``5_1_hold_*``):
+
+=======  ======  ============  ===========  ===========  =======
+Mode     Corner  Setup         Hold before  Hold after   Cells
+=======  ======  ============  ===========  ===========  =======
+func     SS      -347.9 ps     -109.8 ps    +10.3 ps     49,419
+shift    SS      +385.3 ps     +10.3 ps     +10.3 ps     49,419
+func     FF      -92.8 ps      -102.8 ps    +7.8 ps      50,774
+shift    FF      +634.5 ps     -106.8 ps    +10.0 ps     50,780
+=======  ======  ============  ===========  ===========  =======
+
+The fast session added 1,355 cells, and it times setup at FF only. A probe
+on the database after the four sessions (func, SS, global-route
+parasitics) read setup -1,009.3 ps at ``u_search.u_gain_calc.chroma[15]``,
+whose launch clock arrives at 1,061.4 ps, and -429.0 ps at
+``u_axil_regs.gain_count[63]`` through three hold buffers of about 130 ps
+each on ``gain_valid[3]``: with M7 on top the clock nets route on M4 to M7
+only, and the hold buffers of the fast session sit on paths that are
+critical at SS.
+
+The detailed route took 33 min 33 s on eight threads and stopped after 14
+iterations with one violation (16,133 after the first). The final stage
+wrote the database and GDS, and ``signoff run signoff/awb_top.toml
+--record`` on them (every check, every mode at SS, TT and FF, 14 jobs) ended
+``SIGNOFF FAIL`` with 23 checks passed, among them drc (no marker outside
+the rules that stock blocks break), gatesim, equiv, rtl, structure,
+crossings, sdc, constrained, exceptions, parasitics, power (84.0 mW at TT),
+mutants and coverage. What did not pass:
+
+==========  =============================================================
+Check       Result
+==========  =============================================================
+routing     one M2 spacing violation, net ``_09424_`` beside
+            ``u_search.u_fft_buf1.u_mem`` at (185.430, 181.125) um; no
+            net above M7
+slack       setup -985.7 ps at func and mbist SS
+            (``u_gain_calc.smooth_axis`` to ``chroma[15]``, 2,350 of 6,161
+            endpoints, 260.2 ns in all), -366.2 ps at TT and -34.5 ps at
+            FF; output setup -454.6 ps at SS (``pix1_tready``, 143 of 210
+            outputs); hold -62.7 ps at func FF and -74.1 ps at shift FF
+            (``scan_in[0]`` to ``u_gain_calc.gain_r[0]/SI``, 13 endpoints)
+clocks      port-register skew 110.7 ps at SS against 44.4 ps
+            (``gain1_data[0]`` register at 800.1 ps, mean 689.3 ps, 69 of
+            135 over); clock-pin slew 109.9 ps at TT against 60 ps on 27
+            pins (``u_mbist_sync.status_fail[22]``)
+electrical  slew over 320 ps on 787 pins at SS, 349 at TT and 345 at FF
+            (worst 1.25 ns at ``wire11816/A``)
+ir          passes: VDD 1.13% and VSS 1.93% against 2.0%; failed only on
+            the stale open row
+lvs         passes; failed only on the stale open row
+==========  =============================================================
+
+The project's own steps of ``make signoff`` on this layout: the chain
+lists (32 chains of 282 to 283 registers, 0.35% apart, 58 lockup latches),
+the shift simulation through every chain (9,588 bits at the top, 1,194 in
+the partition), the four-state reset simulation of both final netlists
+and the scan isolation proof (4,788 top scan flops, 1,062 partition scan
+flops and 8 ``scan_in`` ports) pass. Flat timing fails (setup -985.7 ps at
+func SS, 4,521 endpoints; hold -95.9 ps at func FF and -90.4 ps at shift
+FF; 32 warnings in func and mbist, where the partition ``scan_in`` pins
+that ``ports_scan.sdc`` cuts are not endpoints in the flat netlist). The
+level checks pass utilization, SLVT (7.6% at the top, 14.5% in the
+partition, 11.1% over the block), chain balance, the gain, pixel, phase,
+MBIST and TAP register groups and the floorplan targets, with no routed
+signal net above M7, and fail the spread of the AXI4-Lite port registers
+(35.5 ps at SS against 27 ps) and of the 32 scan-port registers (506.0 ps
+at SS, 376.8 ps at FF). On the layout of section 4 the same steps gave
+flat timing setup -10.4 ps and hold -18.0 ps at SS, the same level-check
+failures (43.5 ps and 219.3 ps), and passes elsewhere.
+
+``runs/signoff.csv`` holds this run's figures. Against the layout with
+signals on M8 and M9 (section 4) the layer allotment and the M8/M9 spacing
+rules are now met, and timing, pin slew and port-register skew are far
+worse: the M2 to M7 layout needs the repair after global routing, which
+stalled, or a floorplan that gives the north strip room.
+
+8. Weaknesses found and next fixes
+==================================
+
+- ``scripts/check_floorplan.tcl`` passed "signal routing up to M7" on the
+  layout of section 4, which had 799 nets on M8 and M9, because it read
+  the ``MAX_ROUTING_LAYER`` setting and not the wires. It now decodes
+  every signal wire of a routed database; on a copy of that layout it
+  fails with "799 of 43073 routed signal nets have wires above M7", the
+  same count as sign-off.
+- The hold stage's fast sessions time setup at FF only, so their hold
+  buffers can break setup at SS (section 7: -347.9 ps before them,
+  -1,009.3 ps after). A guard at SS is needed, for example a slow-corner
+  session after the fast ones that repairs setup with hold held.
+- The last-violation round (``eco.tcl``) is not in the build. It has run
+  one session, on a copy of the layout of section 4, and none on the M2
+  to M7 layout.
+- With M7 on top: the clock nets route on M4 to M7 and reach some
+  registers at over 1 ns; the repair after global routing stalls on the
+  incremental global route; the north strip needs room, either by moving
+  the FFT buffers out of its middle (second pass, section 9) or by less
+  east-west wiring of the engine across it.
+- The layout picture (``runs/awb_top_route.png``, from ``make images``)
+  shows the engine's logic packed into the north strip and the west
+  column, while the core east of ``u_stats3`` and below the filter
+  spectrum RAM (about 60 um by 150 um) holds no logic. Letting the engine
+  spread into that column, for example by a placement region or a lower
+  density there, would take east-west wiring out of the strip.
+- The port registers: the gain registers need their own leaves from a tree
+  level at the mean (second pass, section 7, tried and not kept).
+- The clock-pin slew at TT: the ``tck`` leaf net
+  ``clknet_3_2_0_tck`` (a BUFx12f driving 16 registers spread over about
+  50 um) and a ``cfg_clk`` leaf net feeding leaf buffers 80 um away need a
+  buffer on the long wire (``repair_clock_nets`` with a shorter wire
+  limit, or smaller clusters).

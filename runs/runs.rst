@@ -41,6 +41,15 @@ place, box SW, 0.70     awb_top    (work)   placement   +0.7    0.0       -10.8 
 tree, box SW, 0.70      awb_top    (work)   clock tree  -237.0  -25,899   +10.0   n/a       n/a  75,962  awb_top_second_pass.rst
 global rt., SW, 0.70    awb_top    (work)   global rt.  -387.7  -113,772  -128.3  4,177     n/a  75,962  awb_top_second_pass.rst
 detail rt., SW, 0.70    awb_top    af003d8  detail rt.  n/a     n/a       n/a     4,177     35   75,962  awb_top_second_pass.rst
+sign-off, rebuilt       awb_stats  762576a  sign-off    +4.5    0         +10.4   0         0    6,688   signoff.csv
+place, third pass       awb_top    762576a  placement   +0.7    0.0       -10.8   n/a       n/a  75,962  awb_top_third_pass.rst
+tree, third pass        awb_top    762576a  clock tree  -115.3  n/a       +10.1   n/a       n/a  75,962  awb_top_third_pass.rst
+global rt., M2 to M9    awb_top    762576a  global rt.  -45.4   n/a       +10.0   0         n/a  75,962  awb_top_third_pass.rst
+sign-off, M2 to M9      awb_top    762576a  sign-off    -10.4   -42.5     -8.6    0         441  75,962  awb_top_third_pass.rst
+flat timing, M2 to M9   both       762576a  sign-off    -10.4   -42.5     -18.0   n/a       n/a  75,962  awb_top_third_pass.rst
+global rt., M2 to M7    awb_top    (work)   global rt.  -347.9  n/a       +7.8    8         n/a  75,962  awb_top_third_pass.rst
+sign-off, M2 to M7      awb_top    (work)   sign-off    -985.7  -260,200  -74.1   8         1    75,962  awb_top_third_pass.rst
+flat timing, M2 to M7   both       (work)   sign-off    -985.7  -566,811  -95.9   n/a       n/a  75,962  awb_top_third_pass.rst
 reset X simulation      both       d6bdbab  synthesis   n/a     n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a     n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a     n/a       n/a     n/a       n/a  n/a     scan.rst

@@ -22,6 +22,10 @@ proc pass { text } {
   puts "pass  $text"
 }
 
+proc note { text } {
+  puts "note  $text"
+}
+
 proc instances_of { master_name } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -120,7 +124,42 @@ set expected_max [expr { $design == "awb_stats" ? "M6" : "M7" }]
 if { $::env(MAX_ROUTING_LAYER) != $expected_max } {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), the level routes to $expected_max"
 } else {
-  pass "signal routing up to $expected_max"
+  pass "signal routing set up to $expected_max"
+}
+# The setting alone does not show where the router put the wires: a
+# backend setting can raise the layer after placement. Every signal wire
+# of a routed database is decoded, and a shape above the level's top layer
+# fails. A database without wires says so.
+set expected_level [[$tech findLayer $expected_max] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set wired_nets 0
+set high_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    continue
+  }
+  incr wired_nets
+  $decoder begin $wire
+  set op [$decoder next]
+  while { $op != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer != "NULL" && [$layer getRoutingLevel] > $expected_level } {
+      lappend high_nets "[$net getName] on [$layer getName]"
+      break
+    }
+    set op [$decoder next]
+  }
+}
+if { $wired_nets == 0 } {
+  note "no signal wires in [file tail $::env(CHECK_DB)], so the routed layers are not checked"
+} elseif { [llength $high_nets] > 0 } {
+  fail "[llength $high_nets] of $wired_nets routed signal nets have wires above $expected_max, first [lrange $high_nets 0 2]"
+} else {
+  pass "$wired_nets routed signal nets, none above $expected_max"
 }
 set high_pins 0
 foreach bterm [$block getBTerms] {

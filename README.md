@@ -9,7 +9,7 @@ filter by 2D FFT, adds a bias map, finds the gray point and sends smoothed
 gains per pipe. Configuration is over AXI4-Lite, and MBIST of all 38 SRAM
 macros runs through an IEEE 1149.1 TAP. The target is ASAP7 at 1.125 GHz.
 
-![awb_top after placement](runs/awb_top_place.png)
+![awb_top after routing](runs/awb_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -17,40 +17,59 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The partition `awb_stats` is routed, has
-GDS and views, and gives `SIGNOFF PASS` in a full sign-off run at commit
-ae7ba3f (figures in `runs/signoff.csv`). The top `awb_top` was routed once
-and its first full sign-off run failed on timing, clocks, slew, IR drop,
-routing and LVS, and on three logic checks (`runs/awb_top_signoff.rst`).
-The logic checks (gate-level run, rtl, equiv) pass since 954796a on that
-layout, and the grid and IR sources were fixed at b609f49 (VDD 1.10%, VSS
-1.48% on the first layout rebuilt with them). A second pass through
-placement, the tree, a hold stage of one corner a session and global
-routing is recorded in `runs/awb_top_second_pass.rst`; its last placement
-(figures below) is the one that the flow builds now, its timing after
-global routing is open, and its detailed route was stopped at 35
-violations after 29 iterations, so it has no final database yet. Each miss stands in `signoff/pending`. RTL is
-frozen at ae7ba3f (`runs/rtl_freeze.rst`). Each row below names the run
-and commit of its figure.
+The design is **not signed off**. Figures below come from the commits and
+runs named in each row; the records are under `runs/`.
 
-The targets and the measured results are listed below.
+The partition `awb_stats` is routed, has GDS and views, and gives
+`SIGNOFF PASS` in a full sign-off run (figures in `runs/signoff.csv`, first
+at ae7ba3f; rebuilt from scratch at 762576a with the same figures). RTL is
+frozen at ae7ba3f (`runs/rtl_freeze.rst`).
+
+The top `awb_top` has been routed three times. The third pass
+(`runs/awb_top_third_pass.rst`) kept the second pass's placement, cut the
+SI setup checks outside shift mode (with a structural proof in `make
+signoff`) and repaired hold again after global routing. Built by the flow
+of 762576a, with signals on M2 to M9, it routed with no overflow and no
+violation, and its full sign-off run of every mode failed only on
+setup -10.4 ps, hold -8.6 ps (shift, SS), port-register skew, clock-pin
+slew at TT, pin slew at SS, and on routing above M7 with the M8 and M9
+spacing rules that this breaks; IR drop (1.12% VDD, 1.64% VSS), LVS,
+gatesim, equiv and rtl pass on it. The specification keeps M8 and M9 for
+power, so the flow at HEAD routes on M2 to M7 again, with M3 to M7 taken
+at 10% in the global route. That flow's figures are in the table and in
+section 7 of the third-pass record: it routed with 8 gcells of global overflow and one
+detailed-route violation (an M2 spacing beside an FFT buffer), and its
+full sign-off run passes drc, IR drop (1.13% VDD, 1.93% VSS), LVS, gatesim,
+equiv and rtl, but misses setup by 985.7 ps at SS: with M7 on top the
+flow's repair after global routing stalled and was left out, the clock
+nets detour, and the hold stage's fast sessions put buffers on paths that
+are critical at SS. The last-violation round on the routed database
+(`flow/awb_top/eco.tcl`, `make eco-top`) works on a copy of the M2 to M9
+layout but is not yet part of the build.
+
+Each miss stands in `signoff/pending`. The rows below name the run and
+commit of each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | `signoff run signoff/awb_stats.toml` at ae7ba3f |
+| Core clock at SS, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | `signoff run signoff/awb_stats.toml` at ae7ba3f, again at 762576a |
 | Core clock at SS, partition, flat | slack >= 0 | +4.5 ps setup, +10.4 ps hold, all six sessions pass | `scripts/flat_timing.sh --level awb_stats` at ae7ba3f |
-| Core clock at SS, top, placed | WNS >= -44 ps | +0.7 ps (TNS 0) | `make place-top`, second pass, south-west box |
-| Core clock at SS, top, after the tree | slack >= 0 | setup -237.0 ps, hold +10.0 ps after the hold stage (open) | `make cts-top`, second pass, south-west box |
-| Core clock at SS, top, global route | slack >= 0 | setup -387.7 ps, hold -128.3 ps at FF, 4,177 gcells of overflow (open) | `make grt-top`, second pass, south-west box |
-| Core clock, top, signed off, routed | slack >= 0, every mode and corner | setup -263.0 ps (func SS), hold -176.5 ps on cfg_phase (open) | `signoff run signoff/awb_top.toml` at 7fc94ab |
-| Static IR drop, top share | <= 2.0% | 2.18% VDD, 5.34% VSS on the first layout; 1.10% VDD, 1.48% VSS with the grid and sources of b609f49 rebuilt on it (estimate, open until the new layout is routed) | `signoff run signoff/awb_top.toml` at 7fc94ab, `signoff run --only ir` |
+| Core clock at SS, top, placed | WNS >= -44 ps | +0.7 ps (TNS 0) | `make place-top` at 762576a (same placement as af003d8) |
+| Core clock at SS, top, after the tree | slack >= 0 | setup -115.3 ps, hold +10.1 ps at FF after the hold stage (open) | `make cts-top` at 762576a, one corner a session |
+| Core clock at SS, top, global route, M2 to M9 | slack >= 0 | setup -45.4 ps, hold +10.0 ps at FF, no overflow | `make grt-top` at 762576a |
+| Core clock at SS, top, global route, M2 to M7 | slack >= 0 | setup -347.9 ps, hold +7.8 ps at FF after the hold stage, 8 gcells of overflow (open) | `make grt-top` at HEAD |
+| Core clock, top, signed off, routed on M2 to M9 | slack >= 0, every mode and corner | setup -10.4 ps (func SS), hold -8.6 ps (shift SS, pixel inputs) (open) | `signoff run signoff/awb_top.toml` at 762576a |
+| Core clock, top, signed off, routed on M2 to M7 | slack >= 0, every mode and corner | setup -985.7 ps (func SS, 2,350 endpoints), output setup -454.6 ps, hold -74.1 ps (shift FF, `scan_in[0]` to an SI pin) (open) | `signoff run signoff/awb_top.toml --record` at HEAD |
+| Routing layers, top | signals on M2 to M7 | 799 nets on M8 and M9 at 762576a; none above M7 at HEAD, one M2 spacing violation left (open) | `signoff run signoff/awb_top.toml` |
+| Static IR drop, top share | <= 2.0% | 1.13% VDD, 1.93% VSS (1.12% and 1.64% on the layout of 762576a) | `signoff run signoff/awb_top.toml` at HEAD |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS, fed at the 112 M7 landings a rail | `signoff run signoff/awb_stats.toml` at e636868 |
-| Static IR drop, top share (estimate) | <= 2.0% | 1.36% VDD, 0.96% VSS at placement | `make ir-estimate-top` at 5175d8c |
+| Port-register skew, top | within 44.4 ps of the mean | 110.7 ps at SS, 69 of 135 registers over (75.4 ps at 762576a) (open) | `signoff run signoff/awb_top.toml` at HEAD |
+| Clock-pin slew at TT, top | <= 60 ps | 109.9 ps on 27 pins (93.3 ps on 18 at 762576a), on the `tck` and `cfg_clk` trees (open) | `signoff run signoff/awb_top.toml` at HEAD |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
-| SLVT share | <= 25% | 14.5% partition routed, 5.7% top placed | `scripts/check_level.tcl`, `make place-top` |
+| SLVT share | <= 25% | 7.6% top, 14.5% partition, 11.1% block |  `scripts/check_level.tcl` |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` at ae7ba3f |
 | Die | rectangle near 1.6:1 | 348.624 x 217.890 um, 75,962 um2 (1.600:1) | `make floorplan-top` |
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
@@ -58,36 +77,38 @@ The targets and the measured results are listed below.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at ae7ba3f |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage` at ae7ba3f, in CI |
-| Reset, four-state simulation | no unknown control output | pass on both synthesized netlists and on both final netlists | `scripts/reset_xsim.sh` at 7fc94ab |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 56 lockup latches; shift simulation passes through every chain on the final netlists | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` at 7fc94ab |
+| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` on the final netlists of HEAD and of 762576a |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain (9,588 bits at the top) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` on the final netlists of HEAD and of 762576a |
 
 What is closed: specification and reference models, RTL of every unit
 (frozen at ae7ba3f), the partition and top testbenches (bit-exact against
 the models, mutant bars met at both levels), coverage above 90% at both
 levels in CI, constraints for the modes `func`, `shift` and `mbist` at both
-levels, the flow through detailed placement and the clock tree at both
-levels with scan chains stitched, the partition through routing, GDS,
-views and a passing sign-off run, the top's gate-level, rtl and equiv
-checks on its first layout, and `make signoff` with the project's own
-checks (flat timing, chain lists, shift and reset simulations, level
-checks, the partition `scan_in` isolation proof), each seen to fail on a
-bad input.
+levels, the partition through routing, GDS, views and a passing sign-off
+run, the top through routing and GDS with a full sign-off run of every
+mode (762576a), on which IR drop, LVS, gatesim, equiv, rtl, structure and
+crossings pass, and `make signoff` with the project's own checks (flat
+timing, chain lists, shift and reset simulations, level checks, the
+`scan_in` and SI isolation proof), each seen to fail on a bad input.
 
-What is open is listed in `signoff/pending` (sign-off items) and below
-(`runs/awb_top_second_pass.rst`, section 9):
+What is open is listed in `signoff/pending` (sign-off items) and in section
+8 of `runs/awb_top_third_pass.rst`:
 
-- the top's timing after global routing: setup -387.7 ps at SS on SI pins
-  of scan flops, which the functional mode times at speed, and on pixel
-  inputs of `u_stats0`, and hold -128.3 ps at FF on gain arithmetic and
-  output ports, which the hold stage repairs only on placement parasitics;
-- the skew at the top's port registers: the gain registers in the south
-  margin arrive at 672 to 726 ps at SS, against a mean of 638 ps for the
-  engine's registers and a window of 44.4 ps;
-- the top's routing: the north strip overflows horizontally around the
-  FFT buffers (4,177 gcells after global routing), and the routed top with
-  the new grid, its IR drop, DRC and LVS have not been signed off;
-- flat timing of the hierarchy and the level checks of the top on a routed
-  top that passes, which have not been run on the second pass.
+- the top's timing on M2 to M7: setup -985.7 ps at SS and hold -74.1 ps
+  at FF in sign-off, with the repair after global routing left out, clock
+  nets detouring on M4 to M7, and hold buffers of the fast sessions on
+  paths critical at SS;
+- pin slew at SS (787 pins over 320 ps), the port-register skew (gain
+  registers up to 110.7 ps late at SS) and the clock-pin slew at TT
+  (109.9 ps on 27 pins of the `tck` and `cfg_clk` trees);
+- one M2 spacing violation left by detailed routing beside an FFT buffer;
+- flat timing of the hierarchy, which fails on the same setup and hold
+  misses and on 32 warnings from the partition `scan_in` cut, whose pins
+  are not endpoints in the flat netlist;
+- the level checks' spread of the AXI4-Lite port registers (35.5 ps at SS
+  against 27 ps) and of the scan-port registers (506.0 ps);
+- the last-violation round on the routed database, which is not yet part
+  of the build.
 
 Each run and its figures are recorded in `runs/runs.rst`.
 
@@ -127,6 +148,10 @@ placed partition and on the top's synthesized netlist. The last line is
     make cts-top route-top final-top
     make ir-estimate-top
     make signoff
+
+`make eco-top` runs the last-violation round on the routed top
+(`flow/awb_top/eco.tcl`), one corner and mode a session. It is not yet part
+of the build: `make final-top` reads the routed database directly.
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
