@@ -191,10 +191,13 @@ endef
 # route stage kept, so it repeats when only eco.tcl changes.
 # Each session runs twice: once to extract, once to repair on the SPEF,
 # since extraction and detailed routing must not share a session
-# (runs/awb_top_third_pass.rst, section 6). The round is not yet part of
-# the build, and the final stage reads the routed database directly: it
-# has run one session, on a copy of the layout with signals on M8 and M9.
-ECO_SESSIONS := slow:func:1 slow:shift:0 fast:func:0 fast:shift:0
+# (runs/awb_top_third_pass.rst, section 6). Setup is repaired at SS in the
+# functional mode, and hold at FF in the functional and shift modes, where
+# sign-off of the routed top found hold misses; at SS no hold miss was
+# found. The round is not yet part of the build, and the final stage reads
+# the routed database directly: no session of it has yet run to the end on
+# the M2 to M7 layout.
+ECO_SESSIONS := slow:func:1 fast:func:0 fast:shift:0
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := route
 

@@ -207,6 +207,19 @@ on a copy of the same database:
   resized 13 cells (3 up, 10 to a faster threshold voltage), moved 10 by
   at most 0.6 um, took setup from -25.6 to -20.7 ps on its own estimate,
   rerouted 30 nets, and the detailed route ended with 0 violations.
+- On the M2 to M7 layout of section 7 (``make eco-top``), the extraction
+  session read setup -985.7 ps and hold +23.2 ps at SS, the figures of
+  sign-off. The repair had taken setup to -308.1 ps after 1,100 moves
+  (763 cells resized, 11 buffers, 10 clones) when buffering stopped it with
+  RSZ-0074 ("Failed to build tree from global routes" for a routed net).
+  Buffering is now left out of the setup repair as well.
+- Without buffering the same session took setup from -985.7 to -322.9 ps
+  on its own estimate (2,086 cells resized, 31 clones, 110 pin swaps,
+  1,037 endpoints still missing), then stopped at the incremental global
+  route with GRT-0116, since the layout keeps 8 gcells of overflow. The
+  incremental route now accepts the overflow, as the flow's route stage
+  does. No session has yet run to the end on this layout, so the round
+  stays out of the build.
 
 7. The flow at M2 to M7, routed and signed off
 ==============================================
@@ -304,8 +317,9 @@ stalled, or a floorplan that gives the north strip room.
   -1,009.3 ps after). A guard at SS is needed, for example a slow-corner
   session after the fast ones that repairs setup with hold held.
 - The last-violation round (``eco.tcl``) is not in the build. It has run
-  one session, on a copy of the layout of section 4, and none on the M2
-  to M7 layout.
+  one session to the end, on a copy of the layout of section 4; on the M2
+  to M7 layout its setup session reached -322.9 ps before the incremental
+  route stopped (section 6).
 - With M7 on top: the clock nets route on M4 to M7 and reach some
   registers at over 1 ns; the repair after global routing stalls on the
   incremental global route; the north strip needs room, either by moving

@@ -131,11 +131,13 @@ proc guide_restore { block guides touched } {
 set guides [guide_snapshot $block]
 remove_fillers
 global_route -start_incremental
-# Buffer removal is left out: on this routed database it crashed the
-# resizer (signal 11 in UnbufferMove), and removing a routed buffer would
-# reroute more nets than it saves.
+# Buffer removal and buffering are left out. Buffer removal crashed the
+# resizer on a routed database (signal 11 in UnbufferMove), and buffering
+# stopped the repair with RSZ-0074 (no tree from the global routes for a
+# routed net) after 1,100 moves; sizing, threshold-voltage swaps, pin swaps
+# and cloning remain (runs/awb_top_third_pass.rst, section 6).
 if { $repair_setup && $setup_before < 0 } {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose
 }
 if { $hold_before < 0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
@@ -176,7 +178,10 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 997 "eco: $mode $corner, [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
-global_route -end_incremental
+# The layout keeps a few gcells of overflow from its global route, so the
+# incremental route must accept it (GRT-0116 otherwise), as in the flow's
+# own route stage (route_pre.tcl).
+global_route -end_incremental -allow_congestion
 set restored [guide_restore $block $guides $touched]
 utl::info FLW 994 "eco: $mode $corner, old guides put back on $restored nets"
 

@@ -44,8 +44,10 @@ equiv and rtl, but misses setup by 985.7 ps at SS: with M7 on top the
 flow's repair after global routing stalled and was left out, the clock
 nets detour, and the hold stage's fast sessions put buffers on paths that
 are critical at SS. The last-violation round on the routed database
-(`flow/awb_top/eco.tcl`, `make eco-top`) works on a copy of the M2 to M9
-layout but is not yet part of the build.
+(`flow/awb_top/eco.tcl`, `make eco-top`) ran to the end on a copy of the M2
+to M9 layout; on the M2 to M7 layout its setup repair reached -322.9 ps
+before its incremental route stopped, and it is not yet part of the
+build.
 
 Each miss stands in `signoff/pending`. The rows below name the run and
 commit of each figure.
