@@ -1,6 +1,6 @@
-===================================================
+====================================================
 awb_top: third pass, routed, with full sign-off runs
-===================================================
+====================================================
 
 1. Starting point
 =================
