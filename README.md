@@ -35,7 +35,7 @@ setup -10.4 ps, hold -8.6 ps (shift, SS), port-register skew, clock-pin
 slew at TT, pin slew at SS, and on routing above M7 with the M8 and M9
 spacing rules that this breaks; IR drop (1.12% VDD, 1.64% VSS), LVS,
 gatesim, equiv and rtl pass on it. The specification keeps M8 and M9 for
-power, so the flow at HEAD routes on M2 to M7 again, with M3 to M7 taken
+power, so the flow since ee172f2 routes on M2 to M7 again, with M3 to M7 taken
 at 10% in the global route. That flow's figures are in the table and in
 section 7 of the third-pass record: it routed with 8 gcells of global overflow and one
 detailed-route violation (an M2 spacing beside an FFT buffer), and its
@@ -59,14 +59,14 @@ commit of each figure.
 | Core clock at SS, top, placed | WNS >= -44 ps | +0.7 ps (TNS 0) | `make place-top` at 762576a (same placement as af003d8) |
 | Core clock at SS, top, after the tree | slack >= 0 | setup -115.3 ps, hold +10.1 ps at FF after the hold stage (open) | `make cts-top` at 762576a, one corner a session |
 | Core clock at SS, top, global route, M2 to M9 | slack >= 0 | setup -45.4 ps, hold +10.0 ps at FF, no overflow | `make grt-top` at 762576a |
-| Core clock at SS, top, global route, M2 to M7 | slack >= 0 | setup -347.9 ps, hold +7.8 ps at FF after the hold stage, 8 gcells of overflow (open) | `make grt-top` at HEAD |
+| Core clock at SS, top, global route, M2 to M7 | slack >= 0 | setup -347.9 ps, hold +7.8 ps at FF after the hold stage, 8 gcells of overflow (open) | `make grt-top` at ee172f2 |
 | Core clock, top, signed off, routed on M2 to M9 | slack >= 0, every mode and corner | setup -10.4 ps (func SS), hold -8.6 ps (shift SS, pixel inputs) (open) | `signoff run signoff/awb_top.toml` at 762576a |
-| Core clock, top, signed off, routed on M2 to M7 | slack >= 0, every mode and corner | setup -985.7 ps (func SS, 2,350 endpoints), output setup -454.6 ps, hold -74.1 ps (shift FF, `scan_in[0]` to an SI pin) (open) | `signoff run signoff/awb_top.toml --record` at HEAD |
-| Routing layers, top | signals on M2 to M7 | 799 nets on M8 and M9 at 762576a; none above M7 at HEAD, one M2 spacing violation left (open) | `signoff run signoff/awb_top.toml` |
-| Static IR drop, top share | <= 2.0% | 1.13% VDD, 1.93% VSS (1.12% and 1.64% on the layout of 762576a) | `signoff run signoff/awb_top.toml` at HEAD |
+| Core clock, top, signed off, routed on M2 to M7 | slack >= 0, every mode and corner | setup -985.7 ps (func SS, 2,350 endpoints), output setup -454.6 ps, hold -74.1 ps (shift FF, `scan_in[0]` to an SI pin) (open) | `signoff run signoff/awb_top.toml --record` at ee172f2 |
+| Routing layers, top | signals on M2 to M7 | 799 nets on M8 and M9 at 762576a; none above M7 at ee172f2, one M2 spacing violation left (open) | `signoff run signoff/awb_top.toml` |
+| Static IR drop, top share | <= 2.0% | 1.13% VDD, 1.93% VSS (1.12% and 1.64% on the layout of 762576a) | `signoff run signoff/awb_top.toml` at ee172f2 |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS, fed at the 112 M7 landings a rail | `signoff run signoff/awb_stats.toml` at e636868 |
-| Port-register skew, top | within 44.4 ps of the mean | 110.7 ps at SS, 69 of 135 registers over (75.4 ps at 762576a) (open) | `signoff run signoff/awb_top.toml` at HEAD |
-| Clock-pin slew at TT, top | <= 60 ps | 109.9 ps on 27 pins (93.3 ps on 18 at 762576a), on the `tck` and `cfg_clk` trees (open) | `signoff run signoff/awb_top.toml` at HEAD |
+| Port-register skew, top | within 44.4 ps of the mean | 110.7 ps at SS, 69 of 135 registers over (75.4 ps at 762576a) (open) | `signoff run signoff/awb_top.toml` at ee172f2 |
+| Clock-pin slew at TT, top | <= 60 ps | 109.9 ps on 27 pins (93.3 ps on 18 at 762576a), on the `tck` and `cfg_clk` trees (open) | `signoff run signoff/awb_top.toml` at ee172f2 |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
@@ -79,8 +79,8 @@ commit of each figure.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at ae7ba3f |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage` at ae7ba3f, in CI |
-| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` on the final netlists of HEAD and of 762576a |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain (9,588 bits at the top) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` on the final netlists of HEAD and of 762576a |
+| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` on the final netlists of ee172f2 and of 762576a |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain (9,588 bits at the top) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` on the final netlists of ee172f2 and of 762576a |
 
 What is closed: specification and reference models, RTL of every unit
 (frozen at ae7ba3f), the partition and top testbenches (bit-exact against
