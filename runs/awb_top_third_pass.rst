@@ -218,8 +218,18 @@ on a copy of the same database:
   1,037 endpoints still missing), then stopped at the incremental global
   route with GRT-0116, since the layout keeps 8 gcells of overflow. The
   incremental route now accepts the overflow, as the flow's route stage
-  does. No session has yet run to the end on this layout, so the round
-  stays out of the build.
+  does.
+- With that, the setup session ran to the end on the M2 to M7 layout
+  (``make eco-top`` at 6049671): 1,379 cells new or resized, 3,000 nets
+  routed again with the old guides put back on 41,434 others, and the
+  detailed route ended with one violation. Extracted again in a session of
+  its own, the result reads setup -372.1 ps at SS (TNS -60.5 ns, against
+  -985.7 ps and -260.2 ns in sign-off) but hold -179.5 ps at SS, where it
+  was +23.2 ps before; the next session read setup +72.0 ps and hold
+  -84.0 ps at FF, and its hold repair stopped at once with EST-0104
+  ("inconsistent parasitics state"). The setup repair thus trades hold at
+  SS, and hold repair after a SPEF read does not run, so the round stays
+  out of the build; the database it left was not signed off.
 
 7. The flow at M2 to M7, routed and signed off
 ==============================================
@@ -316,10 +326,11 @@ stalled, or a floorplan that gives the north strip room.
   buffers can break setup at SS (section 7: -347.9 ps before them,
   -1,009.3 ps after). A guard at SS is needed, for example a slow-corner
   session after the fast ones that repairs setup with hold held.
-- The last-violation round (``eco.tcl``) is not in the build. It has run
-  one session to the end, on a copy of the layout of section 4; on the M2
-  to M7 layout its setup session reached -322.9 ps before the incremental
-  route stopped (section 6).
+- The last-violation round (``eco.tcl``) is not in the build. On the M2
+  to M7 layout its setup session took setup from -985.7 to -372.1 ps but
+  hold at SS from +23.2 to -179.5 ps, and its hold session stops with
+  EST-0104 (section 6): the setup repair needs a hold guard at SS, and the
+  hold repair a parasitics state that it accepts after the SPEF is read.
 - With M7 on top: the clock nets route on M4 to M7 and reach some
   registers at over 1 ns; the repair after global routing stalls on the
   incremental global route; the north strip needs room, either by moving

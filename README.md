@@ -45,9 +45,9 @@ flow's repair after global routing stalled and was left out, the clock
 nets detour, and the hold stage's fast sessions put buffers on paths that
 are critical at SS. The last-violation round on the routed database
 (`flow/awb_top/eco.tcl`, `make eco-top`) ran to the end on a copy of the M2
-to M9 layout; on the M2 to M7 layout its setup repair reached -322.9 ps
-before its incremental route stopped, and it is not yet part of the
-build.
+to M9 layout; on the M2 to M7 layout its setup session took setup from
+-985.7 to -372.1 ps but hold at SS to -179.5 ps, and its hold session
+stops with EST-0104, so it is not yet part of the build.
 
 Each miss stands in `signoff/pending`. The rows below name the run and
 commit of each figure.
