@@ -195,8 +195,9 @@ endef
 # functional mode, and hold at FF in the functional and shift modes, where
 # sign-off of the routed top found hold misses; at SS no hold miss was
 # found. The round is not yet part of the build, and the final stage reads
-# the routed database directly: no session of it has yet run to the end on
-# the M2 to M7 layout.
+# the routed database directly: on the M2 to M7 layout its setup session
+# broke hold at SS and its hold session stopped (runs/awb_top_third_pass.rst,
+# section 6).
 ECO_SESSIONS := slow:func:1 fast:func:0 fast:shift:0
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := route
