@@ -52,3 +52,11 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_pixel_rate"
 min    = 1.9
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Fixed at RTL freeze: 44.712 x 149.580 um at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 6688.1

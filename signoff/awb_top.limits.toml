@@ -88,3 +88,12 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_zone_cycles"
 max    = 15000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Fixed at RTL freeze: 348.624 x 217.890 um (1.600:1), partitions at 53%
+# utilization and channels under 10 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 75962

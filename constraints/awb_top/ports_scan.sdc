@@ -28,9 +28,16 @@ set_output_delay {*}$scan_outside -min 0                [get_ports scan_out*]
 # each lockup latch would be timed at speed. scripts/scan_in_isolation.tcl
 # proves on the routed partition that each scan_in reaches only SI pins of
 # scan flops whose SE comes from scan_en through buffers alone, so no
-# functional path runs through the pin.
+# functional path runs through the pin. Against the partition's view the
+# pin is an endpoint. In the flat netlist it is a hierarchical pin, which
+# ends no path, so the cut is made through it there.
+set partition_scan_in [get_pins u_stats*/scan_in*]
 if {$port_clock ne "scan_clk"} {
-    set_false_path -to [get_pins u_stats*/scan_in*]
+    if {[get_property [lindex $partition_scan_in 0] is_hierarchical]} {
+        set_false_path -through $partition_scan_in
+    } else {
+        set_false_path -to $partition_scan_in
+    }
 }
 
 # Scan flop SI pins outside shift
