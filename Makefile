@@ -147,12 +147,14 @@ CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(D
 # Hold repair of a level that has a hold script, one corner and mode a
 # session, slow corner first: $(2) is the database, $(3) the log prefix and
 # $(4) the parasitics (placement after the tree, global_routing after the
-# global route).
-HOLD_SESSIONS := slow:func slow:shift fast:func fast:shift
+# global route). A report session at SS follows each fast one.
+HOLD_SESSIONS := slow:func:repair slow:shift:repair fast:func:repair slow:func:report \
+  fast:shift:repair slow:func:report
 hold_stage = $(if $(wildcard flow/$(DESIGN_$(1))/hold.tcl),$(foreach session,$(HOLD_SESSIONS), \
   $(call orfs_backend,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN_$(1))/hold.tcl \
     RUN_LOG_NAME_STEM=$(3)_$(subst :,_,$(session)) HOLD_DB=$(RESULTS_$(1))/$(2) HOLD_PARASITICS=$(4) \
-    HOLD_CORNER=$(word 1,$(subst :, ,$(session))) HOLD_MODE=$(word 2,$(subst :, ,$(session))) run &&) true)
+    HOLD_CORNER=$(word 1,$(subst :, ,$(session))) HOLD_MODE=$(word 2,$(subst :, ,$(session))) \
+    HOLD_ACTION=$(word 3,$(subst :, ,$(session))) run &&) true)
 
 define backend_stages
 $(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)))

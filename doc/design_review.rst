@@ -147,3 +147,65 @@ Interface.
 |     | lower than its real feed gives.      |             | partition IR run takes its sources   | runs/)                 |
 |     |                                      |             | only at the M7 over M6 crossings.    |                        |
 +-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+
+3 Revised top floorplan
+=======================
+
+The top floorplan was redesigned from the data flow after the third pass,
+with the FFT buffers and the filter spectrum in the east column. Before the
+first run of the new floorplan, the revised floorplan and clocking sections
+of the Aoraki-AWB Specification were checked independently of the redesign
+by working concrete cases through them on the floorplan database: tracks
+across the north strip and into the east column, macro pin access, clock
+entry and partition latency, the IR feed and the gain path. The faults
+below were found and fixed before the run.
+
++-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+| No. | Failing case                         | Severity    | Fix                                  | Covered by             |
++=====+======================================+=============+======================================+========================+
+| 1   | The first revision stacked the west  | Medium-high | The west stack stands 26.0 um below  | Global route of the    |
+|     | macros up to the core's north edge.  |             | the north edge, so the strip's       | top (runs table)       |
+|     | Every net between the north strip    |             | wiring enters over it on M2 to M6.   |                        |
+|     | and the engine must enter the band   |             | The entry holds about 1,890 tracks,  |                        |
+|     | between the stacks and cannot pass   |             | 55% used in the worst case           |                        |
+|     | over u_stats3, which leaves the top  |             | (Aoraki-AWB Specification, section   |                        |
+|     | only M7 (vertical). M6 over the      |             | 10.2).                               |                        |
+|     | stack and the 4.34 um gap gave about |             |                                      |                        |
+|     | 967 tracks, against about 1,040 nets |             |                                      |                        |
+|     | with the histogram load placed in    |             |                                      |                        |
+|     | the column (107%).                   |             |                                      |                        |
++-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+| 2   | The strip's track count took 27.8 M2 | Low         | Recounted: 2,847 tracks and about    | The same global route  |
+|     | tracks per um less rails, but M2 has |             | 1,180 nets (41%) at the middle.      |                        |
+|     | seven tracks in a 0.27 um row with   |             |                                      |                        |
+|     | one under the rail (22.2 per um),    |             |                                      |                        |
+|     | and the middle cut left out the load |             |                                      |                        |
+|     | bus (183 nets) and the partition     |             |                                      |                        |
+|     | offsets (52).                        |             |                                      |                        |
++-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+| 3   | The power density of a partition was | Low         | Restated. The drop is measured again | The ir check of the    |
+|     | stated over the plan's 9,768 um2,    |             | on the revised floorplan.            | top's sign-off run     |
+|     | not the frozen 6,688 um2, which      |             |                                      |                        |
+|     | gives 1.44 W/mm2 for the banks alone |             |                                      |                        |
+|     | instead of about 1 W/mm2.            |             |                                      |                        |
++-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+| 4   | The strip's height was given as      | Low         | 60.2 um throughout, and the script's | None needed            |
+|     | about 62 um, 60.2 um and, in the     |             | comment describes the strip as       |                        |
+|     | outline script, as holding the RAMs. |             | placed.                              |                        |
++-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+| 5   | The gains read back by the AXI4-Lite | Low         | Counted: about 132 nets against      | The same global route  |
+|     | registers run along the same south   |             | about 280 tracks at the widest cut.  |                        |
+|     | margin as the gains and were not     |             |                                      |                        |
+|     | counted.                             |             |                                      |                        |
++-----+--------------------------------------+-------------+--------------------------------------+------------------------+
+
+The cases below held. The band between the stacks holds 3,384 um2 of rows
+and the area under the bias map about 2,300 um2, against 5,152 um2 of the
+top's cells over the whole die. Each buffer's 139 pins lie at a 0.288 um
+pitch on a 42 um edge of 875 M4 tracks, every pin edge faces the band, and
+no port lies on the east edge. The farthest SRAM clock pin is no farther
+east than the filter spectrum was before. The bumps nearest the east edge
+carry about 7 mW against about 11.5 mW in the middle columns, so no new
+peak of drop is expected, but VSS stood at 1.93% against 2.0% and is
+measured again. The gain box clears the filter's halo, and its longest run,
+to pipe 0, is 168 to 190 um over two register stages.

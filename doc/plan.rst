@@ -91,6 +91,40 @@ shift  1         1       any          Scan shift, every gate forced open
 mbist  any       any     1            March C- at speed on ``core_clk``
 ====== ========= ======= ============ ==========================================
 
+2.1 Clock tree
+--------------
+
+The core clock enters on the west edge and one tree serves ``core_clk``,
+the gated engine clock and ``cfg_clk``. ``cfg_clk`` is left undefined
+while the tree is built, so that its gate is balanced like the engine's,
+and each SRAM clock pin gets a leaf buffer of its own beside the nearest
+register leaf after the tree is built. The tree is judged at each corner
+and mode against the targets below.
+
+================================== ============================================
+Item                               Target
+================================== ============================================
+Register skew                      Within the clock uncertainty where paths
+                                   are short, and as small as the tree allows
+Port registers                     Within 44.4 ps (5% of the period) of their
+                                   mean arrival at every corner
+Partition clock pins               Mean register arrival less the partition's
+                                   own insertion delay from its timing view
+                                   (180 to 218 ps at SS)
+Clock-pin slew                     60 ps at TT, at every pin of every tree
+Layers                             M4 to M7, no non-default rule
+Wire estimate                      M5
+================================== ============================================
+
+The port registers are the AXI4-Lite and TAP registers on the west edge,
+the gain registers in the south margin and the partitions' ports, and the
+budgets of the Aoraki-AWB Interface count from their mean arrival. The
+clock nets carry no non-default rule, because the router, once congested,
+took the rule off one net at a time with ten iterations each. The tree's
+leaves are kept short enough for the slew target by the sink clusters'
+size and diameter. ``tck`` has a tree of its own from the west edge to the
+TAP.
+
 3 Pixel stream and frames
 =========================
 
@@ -579,8 +613,8 @@ the logic band. The pixel pins are on the south edge. The ``hist_``,
 --------
 
 All wide buses enter on the south edge, so the partitions stand in a row
-along it in pipe order from west to east, and the search engine lies in a
-strip along the north edge. The die height is set by the partition row and
+along it in pipe order from west to east, and the search engine lies in the
+strip along the north edge and in the east column. The die height is set by the partition row and
 the north strip, and its width by the 1.6:1 aspect ratio, as derived below.
 
 =========================================== ===============================
@@ -588,7 +622,7 @@ Item                                        Value
 =========================================== ===============================
 South margin (gain registers)               6 um
 Partition row                               149.6 um
-North strip (engine, FFT buffers, bias map) about 62 um
+North strip (engine logic)                  60.2 um    
 Height                                      217.9 um
 Width at 1.6:1                              348.6 um
 Partitions, 4 x 44.7 um                     178.8 um
@@ -597,23 +631,113 @@ Side columns                                about 70 um each
 Die                                         348.6 x 217.9 um (75,960 um2)
 =========================================== ===============================
 
-The FFT buffers and the bias map are placed in a row along the north edge
-and the engine logic fills the strip around them. The filter spectrum stands
-in the north-east corner and reaches down the east column. The partition
-row is centred, so the west column holds AXI4-Lite, the TAP and MBIST
-control with room to spare. The top holds about 36,000 cells at about 11%
-utilization outside the partitions, and the spare area holds decoupling
-cells. Channels are 10 um at most (9.86 to 9.91 um as placed, because the
-partitions snap to the track grid). The die is the placement's, from
-``make floorplan-top``, and is fixed at RTL freeze.
+The die and the partition row are fixed at RTL freeze (``make
+floorplan-top``). The row is centred, which leaves a west and an east
+column of 69 um each and a north strip of 60.2 um over the row. Channels
+are 10 um at most (9.86 to 9.91 um as placed, because the partitions snap
+to the track grid).
 
-The gain calculation and smoothing stand in the south-west corner of the
-west column. Placed freely they spread down the west column between the
-peak search and the gain registers, and the gain product missed timing, so
-the flow gathers them into a 45 x 36 um box there after global placement.
-The gains run east from the box along the south margin, and each pipe's
-output gain registers stand in the south margin under the east half of
-their own partition, next to their pins.
+The engine is placed from its data flow. The butterfly reads all four FFT
+buffers (4 x 64 bits) and writes two buses of 64 bits, each shared by two
+buffers, and the complex multiplier reads the filter spectrum (128 bits).
+These buses are the widest in the top, so the four buffers and the filter
+spectrum stand together in the east column, in two stacks with the engine
+between them. The west stack holds FFT buffers 0 and 2, which share write
+bits 63 to 0, and the bias map below them, beside the peak search. The east
+stack holds FFT buffers 1 and 3 and the filter spectrum below them. The
+west stack is mirrored (MY) and the east stack is placed R0, so that every
+pin edge faces the 31.2 um logic band between the stacks, as the bank
+stacks do in the partition. The macros' positions are listed below.
+
+======================== ========== ==================== ===========
+Macro                    Stack      Lower-left (um)      Orientation
+======================== ========== ==================== ===========
+FFT buffer 0             West       282.906, 148.770     MY
+FFT buffer 2             West       282.906, 106.770     MY
+Bias map                 West       282.906, 64.770      MY
+FFT buffer 1             East       330.804, 174.690     R0
+FFT buffer 3             East       330.804, 132.690     R0
+Filter spectrum          East       330.804, 48.690      R0
+======================== ========== ==================== ===========
+
+The west stack stands 4.32 um east of the partition row, which is the row
+halo of both, so no row is left between them. Its top is 26.0 um below the
+core's north edge, and the east stack is flush with the core's north and
+east edges. The north strip holds no macro west of the column and carries
+the wiring between the west column, the partitions' north edges and the
+engine, with the histogram load and the search control placed freely in
+it. The west column holds AXI4-Lite, the TAP and the MBIST control next to
+their pins.
+
+The horizontal tracks of the strip follow from its height and the
+horizontal layers up to M7, less the M2 rails, the M6 straps and the
+global-route adjustments of 25% on M2 and 10% above. M2 has seven tracks
+in a 0.27 um row, one of them under the rail. The widest crossing is near
+the middle of the strip, where the table buses from the AXI4-Lite
+registers, the histogram data, configuration and status of two
+partitions, the load bus to the FFT and the engine control pass. It is
+compared with the capacity below.
+
+=============================================== ==========
+Item                                            Tracks
+=============================================== ==========
+M2, 60.2 um x 22.2 /um, 75%                     1,002
+M4, 60.2 um x 20.8 /um, 90%                     1,127
+M6, 60.2 um x 15.6 /um, 85% free of straps, 90% 718
+Capacity of the strip                           2,847
+Table write and read (139 + 129)                268
+Histogram data of two partitions (2 x 128)      256
+Configuration and status of two partitions      320
+Load bus to the FFT (137 + 46)                  183
+Partition offsets to the search control        52
+Engine control, MBIST and reset                 about 100
+Crossing nets at the middle                     about 1,180 (41%)
+=============================================== ==========
+
+Every net between the strip and the engine also enters the band between
+the stacks, and it cannot pass over ``u_stats3``, where the top has only
+M7 (vertical). The entry is compared with its capacity below. The demand
+is highest when the histogram load is placed in the column, so that the
+four histogram buses enter instead of the load bus.
+
+=============================================== ==========
+Item                                            Tracks
+=============================================== ==========
+Over the west stack's top, 26.0 um on M2 to M6  1,230
+M6 over the west stack at the strip's height    408
+M3, M5 and M7 in the 4.34 um gap                250
+Capacity of the entry                           1,888
+Histogram load in the strip                     about 690 (37%)
+Histogram load in the column                    about 1,040 (55%)
+=============================================== ==========
+
+In the previous floorplan the FFT buffers, the bias map and the filter
+spectrum stood along the north edge, where their M1 to M4 blockages left
+only M6 over them and a band of 20 um under them, about 1,480 tracks. The
+butterfly's and filter's buses crossed that strip as well, about 670 nets,
+so the crossing demand exceeded the capacity and the global route
+overflowed there.
+
+The east column's band is vertical, so its long wires run on M3, M5 and
+M7, and M5 and M7 also pass over the macros. Each buffer has 139 signal
+pins along its 42 um pin edge, against 873 M4 tracks.
+
+The top's own cells fill about 5,150 um2 after placement, 13% of the
+38,400 um2 outside the partitions, macros and halos. Global placement uses
+a target density of 0.50, below the partition's 56% after routing on M1 to
+M6, so that the engine's datapath keeps its wiring room while the cells stay
+near their macros and pins.
+
+The gain calculation and smoothing are gathered after global placement
+into a 45 x 36 um box in the south-east corner, between the bias map and
+the filter spectrum above and the south margin below, next to the peak
+search that feeds them. Placed freely, they spread between the peak search
+and the gain registers, and the gain product missed timing. The gains run
+west from the box along the south margin, and each pipe's output gain
+registers stand in the south margin under the east half of their own
+partition, next to their pins. The AXI4-Lite registers read the gains back
+along the same margin, so its widest cut, between ``u_stats0`` and
+``u_stats1``, carries about 132 nets against about 280 tracks.
 
 10.3 Pins
 ---------
@@ -631,7 +755,7 @@ The south pins follow the ISP front end's order. Pipes 0 to 3 follow each
 other from west to east, and within a pipe the order from west to east is:
 
 1. ``pixN_tdata[0]`` to ``pixN_tdata[71]``,
-2. ``pixN_tuser``, ``pixN_tlast``, ``pixN_tvalid``, ``pixN_tready``,
+2. ``pixN_tvalid``, ``pixN_tuser``, ``pixN_tlast``, ``pixN_tready``,
 3. ``gainN_data[0]`` to ``gainN_data[47]``, ``gainN_valid``.
 
 Each pipe's 125 pins lie below its own partition.
@@ -671,8 +795,8 @@ Partition  0.4%         From the M7 over M6 crossings to the cells
 Total      2.4%         3.0% at 1.25 times the draw
 ========== ============ ====================================================
 
-The banks alone draw 8 x 1.2 mW = 9.6 mW in a partition, close to
-1 W/mm2 over its 9,768 um2. A drop estimate with the SRAM powers is run on
+The banks alone draw 8 x 1.2 mW = 9.6 mW in a partition, 1.44 W/mm2
+over its 6,688 um2. A drop estimate with the SRAM powers is run on
 the first floorplan, and the figures rest on typical-only SRAM views, so
 they are estimates.
 

@@ -27,15 +27,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -bu
 export FASTROUTE_TCL = $(AWB_FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# The flow's repair after global routing (design rules, then timing) is
-# skipped. With M7 on top its timing repair started from -399.8 ps on 1,981
-# endpoints and, each move waiting on the incremental global route, had
-# made about 880 moves in 20 minutes with the worst slack stuck at
-# -382.4 ps when it was stopped (runs/awb_top_third_pass.rst). The hold
-# stage runs again on global-route parasitics, one corner and mode a
-# session (hold.tcl), and setup is left to the last-violation round on the
-# extracted layout (eco.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair after global routing runs on global-route parasitics.
+# In the earlier floorplan it was left out, because with overflow left in
+# the north strip each move's incremental route ran the congestion
+# iterations again, and the repair made about 880 moves in 20 minutes
+# (runs/awb_top_third_pass.rst).
+
+# Hold sessions after the tree and after global routing (hold.tcl). A fast
+# session leaves alone the nets into endpoints with less setup slack at SS
+# than a hold buffer's delay there (20 to 40 ps).
+export HOLD_SETUP_GUARD = 40
+
 export PRE_GLOBAL_ROUTE_TCL = $(AWB_FLOW_DIR)/route_pre.tcl
 
 # ----------------------------------------------------------------------------

@@ -46,11 +46,11 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The gain arithmetic is gathered in the south-west corner after global
+# The gain arithmetic is gathered in the south-east corner after global
 # placement, and the chains are stitched after that.
 export POST_GLOBAL_PLACE_TCL = $(AWB_FLOW_DIR)/gain_region.tcl
 
-# The engine stays packed in the north strip. At 0.60 it spread between
-# the FFT buffers, and global routing of the tree left 15,922 to 19,098
-# gcells of overflow there, against 3,274 at 0.70.
-export PLACE_DENSITY = 0.70
+# The top's cells fill about 13% of the area outside the partitions and
+# macros. A target density of 0.50 keeps the engine's datapath below the
+# partition's routed utilization while it stays near its macros and pins.
+export PLACE_DENSITY = 0.50

@@ -1,15 +1,13 @@
 # ============================================================================
-# gain_region.tcl : gain arithmetic gathered in the south-west corner
+# gain_region.tcl : gain arithmetic gathered in the south-east corner
 # ============================================================================
 
-# The gain arithmetic and smoothing sit between the peak search in the north
-# strip and the gain registers in the south margin, so global placement
-# spread them through the west column, where the gain product missed by
-# 263 ps after the tree. After global placement their cells are gathered in
-# a box in the south-west corner, next to the start of the south margin that
-# carries the gains east. At the west end of the north strip the same box
-# gave the longest path of the global route, from the smoothed gains to the
-# search controller's gain registers (-409.5 ps).
+# The gain arithmetic and smoothing sit between the peak search in the
+# east column and the gain registers in the south margin. Placed freely they
+# spread between the two, and the gain product missed by 263 ps after the
+# tree. After global placement their cells are gathered in a box in the
+# south-east corner, under the bias map and next to the start of the south
+# margin that carries the gains west.
 #
 # The cells keep their order from global placement: they are ranked by y
 # into rows of the box and by x along each row, and detailed placement
@@ -23,15 +21,12 @@ set core [$block getCoreArea]
 set core_x0 [expr { double([$core xMin]) / $dbu }]
 set core_y0 [expr { double([$core yMin]) / $dbu }]
 
-set row_x0 1e30
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "awb_stats" } {
-    set row_x0 [expr { min($row_x0, double([[$inst getBBox] xMin]) / $dbu) }]
-  }
+set bias_map [$block findInst u_search.u_bias_ram.u_mem]
+if { $bias_map eq "NULL" } {
+  utl::error FLW 948 "gain_region: no bias map macro"
 }
-
-set region_x0 [expr { $core_x0 + 20.0 }]
-set region_x1 [expr { $row_x0 - 4.0 }]
+set region_x0 [expr { double([[$bias_map getBBox] xMin]) / $dbu }]
+set region_x1 [expr { $region_x0 + 45.0 }]
 set region_y0 [expr { $core_y0 + 15 * 0.27 }]
 set region_y1 [expr { $region_y0 + 36.0 }]
 

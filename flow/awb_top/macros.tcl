@@ -32,35 +32,62 @@ set partition_width [expr { double([[$db findMaster awb_stats] getWidth]) / $dbu
 set row_x0 [expr { double([[[$block findInst [lindex $partitions 0]] getBBox] xMin]) / $dbu }]
 set row_y0 [expr { double([[[$block findInst [lindex $partitions 0]] getBBox] yMin]) / $dbu }]
 
-# North edge macros
-# FFT buffers and the bias map stand along the north edge. Their pins are on
-# the west edge of the LEF, so the western ones are mirrored to face the
-# engine in the middle.
-set ram_width   16.72
-set ram_height  42.0
+# Engine macros
+# The four FFT buffers and the filter spectrum stand in two stacks in the
+# east column, around the butterfly and the complex multiplier, and the
+# bias map closes the west stack beside the peak search (Aoraki-AWB
+# Specification, section 10.2). The pins are on the west edge of the LEF,
+# so the west stack is mirrored (MY) and both pin edges face the logic band
+# between the stacks. The two buffers that share a write bus stand one
+# above the other in the same stack: FFT buffers 0 and 2 (write data bits
+# 63 to 0) in the west stack, 1 and 3 (bits 127 to 64) in the east stack.
+# The west stack keeps the rows' halo from the partition row on both
+# sides, so no row is left between them, and stands 25.92 um below the
+# core's north edge, so that the north strip's wiring enters the band over
+# it on M2 to M6. The east stack is flush with the core's north and east
+# edges.
+set ram_width     16.72
+set ram_height    42.0
 set filter_height 84.0
-set north_rams [instances_of fakeram_256x64]
-if { [llength $north_rams] != 5 } {
-  utl::error FLW 951 "macros: expected 5 fakeram_256x64, found [llength $north_rams]"
-}
-set span_x0 [expr { $row_x0 }]
-set span_x1 [expr { $core_x1 - 30.0 }]
-set pitch [expr { ($span_x1 - $span_x0 - $ram_width) / 4 }]
-set ram_y [snap [expr { $core_y1 - $ram_height }] $row_height]
-set middle [expr { ($core_x0 + $core_x1) / 2 }]
-set index 0
-foreach name $north_rams {
-  set x [snap [expr { $span_x0 + $index * $pitch }] $site_width]
-  set orientation [expr { $x + $ram_width / 2 < $middle ? "MY" : "R0" }]
-  place_macro -macro_name $name -location [list $x $ram_y] -orientation $orientation
-  incr index
+set halo_x        [expr { 2 * $::env(MACRO_ROWS_HALO_X) }]
+
+proc macro_instance { name master_name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" || [[$inst getMaster] getName] ne $master_name } {
+    utl::error FLW 951 "macros: no $master_name instance $name"
+  }
+  return $name
 }
 
-# Filter spectrum in the north-east corner
-set filter [instances_of fakeram_256x128]
-set filter_x [snap [expr { $core_x1 - $ram_width }] $site_width]
-set filter_y [snap [expr { $core_y1 - $filter_height }] $row_height]
-place_macro -macro_name [lindex $filter 0] -location [list $filter_x $filter_y] -orientation R0
+set row_x1 0.0
+foreach name $partitions {
+  set row_x1 [expr { max($row_x1, double([[[$block findInst $name] getBBox] xMax]) / $dbu) }]
+}
+set west_x [expr { $core_x0 + ceil(($row_x1 + $halo_x - $core_x0) / $site_width - 1e-6) * $site_width }]
+set east_x [expr { $core_x0 + floor(($core_x1 - $ram_width - $core_x0) / $site_width + 1e-6) * $site_width }]
+set top_y  [expr { $core_y0 + floor(($core_y1 - $ram_height - $core_y0) / $row_height + 1e-6) * $row_height }]
+set entry_height [expr { 96 * $row_height }]
+if { $east_x - $west_x - $ram_width < 20.0 } {
+  utl::error FLW 954 [format "macros: logic band of %.2f um in the east column" [expr { $east_x - $west_x - $ram_width }]]
+}
+
+set west_stack [list \
+  [macro_instance u_search.u_fft_buf0.u_mem fakeram_256x64] $ram_height \
+  [macro_instance u_search.u_fft_buf2.u_mem fakeram_256x64] $ram_height \
+  [macro_instance u_search.u_bias_ram.u_mem fakeram_256x64] $ram_height]
+set east_stack [list \
+  [macro_instance u_search.u_fft_buf1.u_mem fakeram_256x64] $ram_height \
+  [macro_instance u_search.u_fft_buf3.u_mem fakeram_256x64] $ram_height \
+  [macro_instance u_search.u_filter_ram.u_mem fakeram_256x128] $filter_height]
+
+foreach { stack x orientation drop } [list $west_stack $west_x MY $entry_height $east_stack $east_x R0 0.0] {
+  set y [expr { $top_y + $ram_height - $drop }]
+  foreach { name height } $stack {
+    set y [expr { $y - $height }]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    utl::info FLW 956 [format "macros: %s at (%.3f, %.3f) %s" $name $x $y $orientation]
+  }
+}
 
 # Gain registers
 # Each pipe's gain registers are held in the south margin under the east

@@ -15,8 +15,8 @@ set partition_height [expr { double([$partition getHeight]) / $dbu }]
 
 # Core height
 # The south margin holds the pixel wiring and the gain registers, and the
-# north strip the FFT buffers and bias map (42 um) over a band of engine
-# logic. The width follows from the 1.6:1 outline.
+# north strip the engine's wiring and logic. The width follows from the
+# 1.6:1 outline.
 set row_height    0.27
 set site_width    0.054
 set south_margin  6.0
