@@ -347,7 +347,8 @@ print-top-synth-netlist:
 SIGNOFF_OUT   := $(BUILD)/signoff
 FINAL_stats   := $(RESULTS_stats)/6_final.v
 FINAL_top     := $(RESULTS_top)/6_final.v
-SIGNOFF_STEPS := signoff-stats signoff-top flat-timing chain-lists scan-sim reset-xsim level-checks scan-in-isolation
+SIGNOFF_STEPS := signoff-stats signoff-top flat-timing chain-lists scan-sim reset-xsim tap-sim mbist-sim tap-list \
+                 level-checks scan-in-isolation
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -388,6 +389,24 @@ reset-xsim: final-stats final-top
 	XSIM_DIR=$(BUILD)/xsim/awb_stats scripts/reset_xsim.sh awb_stats $(FINAL_stats)
 	XSIM_DIR=$(BUILD)/xsim/awb_top scripts/reset_xsim.sh awb_top $(FINAL_top) $(FINAL_stats)
 
+# The TAP and MBIST simulations write their measured figures only when they
+# pass, and the TAP instruction list is made from those figures. The list is
+# written beside its target first, so a failed step leaves the old one.
+TAP_SIM   := $(BUILD)/tap_sim
+MBIST_SIM := $(BUILD)/mbist_sim
+
+tap-sim: final-stats final-top
+	TAP_SIM_DIR=$(TAP_SIM) scripts/tap_sim.sh $(FINAL_top) $(FINAL_stats)
+
+mbist-sim: final-stats final-top
+	MBIST_SIM_DIR=$(MBIST_SIM) scripts/mbist_sim.sh $(FINAL_top) $(FINAL_stats)
+
+tap-list: final-stats final-top
+	$(PYTHON_EXE) scripts/tap_list.py $(call relative,$(FINAL_top)) --partition $(call relative,$(FINAL_stats)) \
+	  --tap $(call relative,$(TAP_SIM)/tap_measured.txt) --mbist $(call relative,$(MBIST_SIM)/mbist_measured.txt) \
+	  > handoff/tap_instructions_awb_top.txt.new
+	mv handoff/tap_instructions_awb_top.txt.new handoff/tap_instructions_awb_top.txt
+
 # The functional modes cut the paths into the partition scan_in pins and
 # the setup checks of the scan flops' SI pins, which hold only if every
 # scan flop's SE comes from scan_en and a partition reads scan_in only
@@ -410,6 +429,64 @@ level_check = status=0 ; for pair in slow:SS fast:FF ; do \
 level-checks: chain-lists
 	$(call level_check,stats,)
 	$(call level_check,top,CHECK_PARTITION_DB=$(WORK_stats)/final.odb CHECK_PARTITION_SCAN_REPORT=$(REPORTS_stats)/scan_stitch.rpt)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's views are written from its final database and from the
+# parasitics that sign-off extracted from it, so that the SoC times the
+# block as sign-off did. One OpenROAD session a corner writes the timing
+# model (the slow one also the abstract and netlists), and one a mode at
+# SS writes the constraints. The top's models are built on the partition's
+# hand-off models of the same corner.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF_MODES   := func shift mbist
+
+handoff_views = \
+	rm -rf $(HANDOFF)/$(DESIGN_$(1)) && mkdir -p $(HANDOFF)/$(DESIGN_$(1)) && \
+	for pair in $(HANDOFF_CORNERS) ; do \
+	  corner=$${pair%:*} ; label=$${pair\#*:} ; \
+	  $(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE_PNR)' RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=6_10_handoff_$$label HANDOFF_DIR=$(HANDOFF)/$(DESIGN_$(1)) \
+	    HANDOFF_DB=$(WORK_$(1))/final.odb HANDOFF_CORNER=$$corner HANDOFF_LABEL=$$label \
+	    HANDOFF_SPEF=$(SIGNOFF_OUT)/$(DESIGN_$(1))/parasitics/$$label.spef $(2) run || exit 1 ; \
+	  cp $(SIGNOFF_OUT)/$(DESIGN_$(1))/parasitics/$$label.spef $(HANDOFF)/$(DESIGN_$(1))/$(DESIGN_$(1))_$$label.spef || exit 1 ; \
+	done && \
+	corner=slow ; label=SS ; \
+	for mode in $(HANDOFF_MODES) ; do \
+	  $(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE_PNR)' RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+	    RUN_LOG_NAME_STEM=6_10_handoff_$$mode HANDOFF_DIR=$(HANDOFF)/$(DESIGN_$(1)) \
+	    HANDOFF_DB=$(WORK_$(1))/final.odb HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$(DESIGN_$(1))/$$mode.sdc \
+	    HANDOFF_SPEF=$(SIGNOFF_OUT)/$(DESIGN_$(1))/parasitics/$$label.spef $(2) run || exit 1 ; \
+	done && \
+	cp $(WORK_$(1))/final.gds $(HANDOFF)/$(DESIGN_$(1))/$(DESIGN_$(1)).gds && \
+	cd $(HANDOFF)/$(DESIGN_$(1)) && sha256sum $(DESIGN_$(1))* > done.new && mv done.new done
+
+HANDOFF_INPUTS = $(WORK_$(1))/final.odb $(WORK_$(1))/final.gds scripts/handoff_views.tcl \
+  $(wildcard constraints/$(DESIGN_$(1))/*.sdc) \
+  $(foreach pair,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(DESIGN_$(1))/parasitics/$(lastword $(subst :, ,$(pair))).spef)
+
+$(HANDOFF)/awb_stats/done: $(call HANDOFF_INPUTS,stats)
+	$(call handoff_views,stats,)
+
+$(HANDOFF)/awb_top/done: $(call HANDOFF_INPUTS,top) $(HANDOFF)/awb_stats/done
+	$(call handoff_views,top,HANDOFF_PARTITION_LIB=$(HANDOFF)/awb_stats/awb_stats_$$label.lib)
+
+# Sign-off parasitics older than the final layout belong to an earlier one.
+# They are never made or deleted here.
+.PRECIOUS: $(SIGNOFF_OUT)/awb_stats/parasitics/%.spef $(SIGNOFF_OUT)/awb_top/parasitics/%.spef
+$(SIGNOFF_OUT)/awb_stats/parasitics/%.spef: $(WORK_stats)/final.odb
+	@echo "$@ is missing or older than $<: run make signoff-stats first" ; exit 1
+$(SIGNOFF_OUT)/awb_top/parasitics/%.spef: $(WORK_top)/final.odb
+	@echo "$@ is missing or older than $<: run make signoff-top first" ; exit 1
+
+.PHONY: handoff handoff-views
+handoff: final-stats final-top
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF)/awb_stats/done $(HANDOFF)/awb_top/done
 
 # ----------------------------------------------------------------------------
 # Layout pictures
