@@ -147,9 +147,10 @@ CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(D
 # Hold repair of a level that has a hold script, one corner and mode a
 # session, slow corner first: $(2) is the database, $(3) the log prefix and
 # $(4) the parasitics (placement after the tree, global_routing after the
-# global route). A report session at SS follows each fast one.
-HOLD_SESSIONS := slow:func:repair slow:shift:repair fast:func:repair slow:func:report \
-  fast:shift:repair slow:func:report
+# global route). A report session at SS follows the fast functional one
+# and closes the stage.
+HOLD_SESSIONS := slow:func:repair slow:shift:repair both:func:repair fast:func:repair slow:func:report:1 \
+  fast:shift:repair slow:func:report:2
 hold_stage = $(if $(wildcard flow/$(DESIGN_$(1))/hold.tcl),$(foreach session,$(HOLD_SESSIONS), \
   $(call orfs_backend,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN_$(1))/hold.tcl \
     RUN_LOG_NAME_STEM=$(3)_$(subst :,_,$(session)) HOLD_DB=$(RESULTS_$(1))/$(2) HOLD_PARASITICS=$(4) \
@@ -186,32 +187,27 @@ $(call stamp,$(1),final).done: $(call stamp,$(1),final).sha
 endef
 
 # Last-violation round of the top
-# The routed top is extracted and repaired one corner and mode a session,
-# slow corner first, as sign-off times it (eco.tcl). A session with no
-# violation leaves the database as it is; one with a repair routes the
-# touched nets again. The round starts from the routed database that the
-# route stage kept, so it repeats when only eco.tcl changes.
-# Each session runs twice: once to extract, once to repair on the SPEF,
-# since extraction and detailed routing must not share a session
-# (runs/awb_top_third_pass.rst, section 6). Setup is repaired at SS in the
-# functional mode, and hold at FF in the functional and shift modes, where
-# sign-off of the routed top found hold misses; at SS no hold miss was
-# found. The round is not yet part of the build, and the final stage reads
-# the routed database directly: on the M2 to M7 layout its setup session
-# broke hold at SS and its hold session stopped (runs/awb_top_third_pass.rst,
-# section 6).
-ECO_SESSIONS := slow:func:1 fast:func:0 fast:shift:0
+# The routed top is extracted and repaired one mode a session (eco.tcl):
+# first with both corners loaded (core scope), then at FF alone for the
+# hold of the ports and the crossings between core_clk and cfg_clk (edge
+# scope). A session with no violation leaves the database as it is; one
+# with a repair routes the touched nets again. The round starts from the
+# routed database that the route stage kept, so it repeats when only
+# eco.tcl changes. Each session runs twice, once to extract and once to
+# repair on the SPEF, since extraction and detailed routing must not share
+# a session (runs/awb_top_third_pass.rst, section 6).
+ECO_SESSIONS := func:core func:edge shift:core shift:edge
 ROUTED_STAGE_stats := route
-ROUTED_STAGE_top   := route
+ROUTED_STAGE_top   := eco
 
 $(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl,))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \
 	  RUN_SCRIPT=$(CURDIR)/flow/awb_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_$(word 1,$(subst :, ,$(session)))_$(word 2,$(subst :, ,$(session)))_$(step) \
-	  ECO_DB=$(RESULTS_top)/5_route.odb ECO_CORNER=$(word 1,$(subst :, ,$(session))) ECO_STEP=$(step) \
-	  ECO_MODE=$(word 2,$(subst :, ,$(session))) ECO_SETUP=$(word 3,$(subst :, ,$(session))) run && )) true
+	  RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(session))_$(step) ECO_DB=$(RESULTS_top)/5_route.odb \
+	  ECO_MODE=$(word 1,$(subst :, ,$(session))) ECO_SCOPE=$(word 2,$(subst :, ,$(session))) \
+	  ECO_STEP=$(step) run && )) true
 	cp $(RESULTS_top)/5_route.odb $(WORK_top)/eco.odb
 	cp $< $@
 
@@ -464,40 +460,37 @@ handoff_views = \
 	cp $(WORK_$(1))/final.gds $(HANDOFF)/$(DESIGN_$(1))/$(DESIGN_$(1)).gds && \
 	cd $(HANDOFF)/$(DESIGN_$(1)) && sha256sum $(DESIGN_$(1))* > done.new && mv done.new done
 
-HANDOFF_INPUTS = $(WORK_$(1))/final.odb $(WORK_$(1))/final.gds scripts/handoff_views.tcl \
-  $(wildcard constraints/$(DESIGN_$(1))/*.sdc) \
-  $(foreach pair,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/$(DESIGN_$(1))/parasitics/$(lastword $(subst :, ,$(pair))).spef)
-
-$(HANDOFF)/awb_stats/done: $(call HANDOFF_INPUTS,stats)
-	$(call handoff_views,stats,)
-
-$(HANDOFF)/awb_top/done: $(call HANDOFF_INPUTS,top) $(HANDOFF)/awb_stats/done
-	$(call handoff_views,top,HANDOFF_PARTITION_LIB=$(HANDOFF)/awb_stats/awb_stats_$$label.lib)
-
-# Sign-off parasitics older than the final layout belong to an earlier one.
-# They are never made or deleted here.
-.PRECIOUS: $(SIGNOFF_OUT)/awb_stats/parasitics/%.spef $(SIGNOFF_OUT)/awb_top/parasitics/%.spef
-$(SIGNOFF_OUT)/awb_stats/parasitics/%.spef: $(WORK_stats)/final.odb
-	@echo "$@ is missing or older than $<: run make signoff-stats first" ; exit 1
-$(SIGNOFF_OUT)/awb_top/parasitics/%.spef: $(WORK_top)/final.odb
-	@echo "$@ is missing or older than $<: run make signoff-top first" ; exit 1
-
-.PHONY: handoff handoff-views
+# The views are written again on every call, in about four minutes. A
+# sign-off SPEF of another layout leaves pins without parasitics, which
+# stops the session (handoff_views.tcl).
+.PHONY: handoff handoff-views handoff-stats handoff-top
 handoff: final-stats final-top
 	$(MAKE) --no-print-directory handoff-views
 
-handoff-views: $(HANDOFF)/awb_stats/done $(HANDOFF)/awb_top/done
+handoff-stats:
+	$(call handoff_views,stats,)
+
+handoff-top: handoff-stats
+	$(call handoff_views,top,HANDOFF_PARTITION_LIB=$(HANDOFF)/awb_stats/awb_stats_$$label.lib)
+
+handoff-views: handoff-top
 
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
 .PHONY: images
-images: runs/awb_stats_place.png runs/awb_top_place.png runs/awb_stats_route.png runs/awb_top_route.png
+images: runs/awb_stats_place.png runs/awb_top_place.png runs/awb_stats_route.png runs/awb_top_route.png \
+  runs/awb_top_congestion.png
 
 runs/awb_%_place.png: $(BUILD)/awb_%/stamp/place.done flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl \
 	  RUN_LOG_NAME_STEM=3_9_image IMAGE_DB=$(BUILD)/awb_$*/placed.odb IMAGE_FILE=$(BUILD)/awb_$*/placed_full.png run
 	convert $(BUILD)/awb_$*/placed_full.png -resize 1000x1000 -colors 64 $@
+
+runs/awb_top_congestion.png: $(BUILD)/awb_top/stamp/grt.done flow/common/save_congestion.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs_backend,top) RUN_SCRIPT=$(CURDIR)/flow/common/save_congestion.tcl \
+	  RUN_LOG_NAME_STEM=5_9_congestion IMAGE_DB=$(BUILD)/awb_top/grt.odb IMAGE_FILE=$(BUILD)/awb_top/congestion_full.png run
+	convert $(BUILD)/awb_top/congestion_full.png -resize 600x600 -colors 64 $@
 
 runs/awb_%_route.png: $(BUILD)/awb_%/stamp/final.done flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl \

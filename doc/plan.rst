@@ -728,16 +728,19 @@ a target density of 0.50, below the partition's 56% after routing on M1 to
 M6, so that the engine's datapath keeps its wiring room while the cells stay
 near their macros and pins.
 
-The gain calculation and smoothing are gathered after global placement
-into a 45 x 36 um box in the south-east corner, between the bias map and
-the filter spectrum above and the south margin below, next to the peak
-search that feeds them. Placed freely, they spread between the peak search
-and the gain registers, and the gain product missed timing. The gains run
-west from the box along the south margin, and each pipe's output gain
-registers stand in the south margin under the east half of their own
-partition, next to their pins. The AXI4-Lite registers read the gains back
-along the same margin, so its widest cut, between ``u_stats0`` and
-``u_stats1``, carries about 132 nets against about 280 tracks.
+The gain calculation and smoothing are gathered after global placement into
+a 45 x 36 um box in the south-east corner, between the bias map and the
+filter spectrum above and the south margin below, next to the peak search
+that feeds them. Placed freely, they spread between the peak search and the
+gain registers, and the gain product missed timing. In the south-west
+corner, beside the AXI4-Lite registers and the reset synchronizer, the box
+took the margin's gains east over the partitions' pin fields and left 89
+gcells of global overflow there. The gains run west from the box along the
+south margin, and each pipe's output gain registers stand in the south
+margin under the east half of their own partition, next to their pins. The
+AXI4-Lite registers read the gains back along the same margin, so its
+widest cut, between ``u_stats0`` and ``u_stats1``, carries about 132 nets
+against about 280 tracks.
 
 10.3 Pins
 ---------

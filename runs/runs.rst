@@ -50,6 +50,13 @@ flat timing, M2 to M9   both       762576a  sign-off    -10.4   -42.5     -18.0 
 global rt., M2 to M7    awb_top    (work)   global rt.  -347.9  n/a       +7.8    8         n/a  75,962  awb_top_third_pass.rst
 sign-off, M2 to M7      awb_top    (work)   sign-off    -985.7  -260,200  -74.1   8         1    75,962  awb_top_third_pass.rst
 flat timing, M2 to M7   both       (work)   sign-off    -985.7  -566,811  -95.9   n/a       n/a  75,962  awb_top_third_pass.rst
+place, data flow, SE    awb_top    717c5f6  placement   -108.2  -4,160    n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
+global rt., data flow   awb_top    717c5f6  global rt.  -318.0  n/a       n/a     0         n/a  75,962  awb_top_fourth_pass.rst
+place, box SW, region   awb_top    (work)   placement   -55.7   -4,014    n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
+tree, box SW, region    awb_top    (work)   clock tree  -30.1   n/a       +10.0   n/a       n/a  75,962  awb_top_fourth_pass.rst
+global rt., box SW      awb_top    (work)   global rt.  -1045.5 n/a       n/a     89        n/a  75,962  awb_top_fourth_pass.rst
+global rt., resist.     awb_top    (work)   global rt.  -278.8  -108,380  n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
+flat timing, SDC cut    both       09f496c  sign-off    -985.7  -566,811  -95.9   n/a       n/a  75,962  awb_top_fourth_pass.rst
 reset X simulation      both       d6bdbab  synthesis   n/a     n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a     n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a     n/a       n/a     n/a       n/a  n/a     scan.rst

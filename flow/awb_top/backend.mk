@@ -27,16 +27,31 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -bu
 export FASTROUTE_TCL = $(AWB_FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# The flow's repair after global routing runs on global-route parasitics.
-# In the earlier floorplan it was left out, because with overflow left in
-# the north strip each move's incremental route ran the congestion
-# iterations again, and the repair made about 880 moves in 20 minutes
-# (runs/awb_top_third_pass.rst).
+# Long nets are given the upper layers by resistance. Without it the router
+# left them on M2 to M5, and setup at SS read -957.2 ps on the global
+# routes of a placement that read -160.2 ps on its estimate; with it,
+# -278.8 ps (runs/awb_top_fourth_pass.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 
-# Hold sessions after the tree and after global routing (hold.tcl). A fast
-# session leaves alone the nets into endpoints with less setup slack at SS
-# than a hold buffer's delay there (20 to 40 ps).
-export HOLD_SETUP_GUARD = 40
+# The flow's repair after global routing is replaced by the same repair in
+# the slow functional session of the hold stage (hold.tcl), with one corner
+# loaded. In the flow's session both corners are loaded, cfg_clk takes the
+# fast latency up to its gate on the capture side, and the repair stalled
+# at -1,118.7 ps on AXI4-Lite read data that SS alone reads at -195 ps
+# (runs/awb_top_fourth_pass.rst). In the earlier floorplan it stalled as
+# well, since with overflow left in the north strip each move's incremental
+# route ran the congestion iterations again (runs/awb_top_third_pass.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Hold sessions after the tree and after global routing (hold.tcl). The
+# fast functional session leaves alone a net whose setup slack at SS is
+# under three times its missing hold at FF plus this guard. With a flat
+# guard of 40 ps, the session's buffers took SS setup from -30.1 ps to
+# -160.2 ps (runs/awb_top_fourth_pass.rst).
+export HOLD_SETUP_GUARD = 20
+
+# Moves of the setup repair in the hold stage's slow functional session
+export HOLD_SETUP_MOVES = 800
 
 export PRE_GLOBAL_ROUTE_TCL = $(AWB_FLOW_DIR)/route_pre.tcl
 

@@ -1,16 +1,13 @@
 # ============================================================================
-# eco.tcl : top last-violation round on the routed database, one corner and
-#           mode a session
+# eco.tcl : top last-violation round on the routed database
 # ============================================================================
 
 # The hold stage after global routing times the top on global-route
 # parasitics. This round reads the routed database with its extracted
-# parasitics and repairs what is still missed with one corner and mode
-# loaded, as sign-off times them (with several corners loaded cfg_clk's
-# latency mixes the corners). New and resized cells are legalized with
-# every other cell locked, the wires of the nets whose pins changed are
-# destroyed and routed again, and the fill is put back. A session with no
-# violation leaves the database unchanged.
+# parasitics and repairs what is still missed. New and resized cells are
+# legalized with every other cell locked, the wires of the nets whose pins
+# changed are destroyed and routed again, and the fill is put back. A
+# session with no violation leaves the database unchanged.
 #
 # Each session runs twice. ECO_STEP = extract reads the database, extracts
 # it and writes the SPEF; ECO_STEP = repair reads the database and that
@@ -20,21 +17,37 @@
 # iteration, with five nets' wires removed), where the same five nets
 # without the extraction routed with none (runs/awb_top_third_pass.rst).
 #
+# ECO_SCOPE = core loads both corners, so that setup is repaired with hold
+# in view and hold is repaired without breaking setup at either corner. As
+# in the tree stage, hold between core_clk and cfg_clk and at the ports is
+# cut there, since their clock latencies mix between corners (clock.tcl).
+# ECO_SCOPE = edge then repairs the rest of hold at FF alone, as sign-off
+# times it, and leaves alone the nets into endpoints that the core session
+# found within HOLD_SETUP_GUARD of a setup miss at SS. The parasitics come
+# from the SPEF alone: with a placement estimate set first, the hold repair
+# stopped with EST-0104 (inconsistent parasitics state).
+#
 #   ECO_DB      database, read and written in place
-#   ECO_CORNER  slow or fast
-#   ECO_MODE    func, shift or mbist
+#   ECO_MODE    func or shift
 #   ECO_STEP    extract or repair
-#   ECO_SETUP   1 to repair setup as well as hold (slow corner)
+#   ECO_SCOPE   core or edge
 source $::env(SCRIPTS_DIR)/util.tcl
 
-set corner $::env(ECO_CORNER)
-set mode   $::env(ECO_MODE)
-set step   $::env(ECO_STEP)
+set mode  $::env(ECO_MODE)
+set step  $::env(ECO_STEP)
+set scope $::env(ECO_SCOPE)
 if { $step ni {extract repair} } {
   utl::error FLW 989 "eco: ECO_STEP must be extract or repair, not $step"
 }
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+if { $scope ni {core edge} } {
+  utl::error FLW 986 "eco: ECO_SCOPE must be core or edge, not $scope"
+}
+set corners [expr { $scope eq "core" ? {slow fast} : {fast} }]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(ECO_DB)
 
@@ -44,41 +57,89 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed database. The kit has one rule set.
-set spef [file join $::env(RESULTS_DIR) 5_4_eco_${corner}_${mode}.spef]
+# Parasitics of the routed database. The kit has one rule set, so every
+# corner reads the same SPEF.
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_${mode}_${scope}.spef]
 if { $step eq "extract" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  utl::info FLW 988 "eco: $mode $corner extracted to [file tail $spef]"
+  utl::info FLW 988 "eco: $mode $scope extracted to [file tail $spef]"
   exit
 }
 if { ![file readable $spef] } {
   utl::error FLW 987 "eco: $spef not found; run ECO_STEP=extract first"
 }
-# Nets that the repair changes are estimated from placement. With the
-# global-route estimate the resizer's update of a routed net stopped in
-# the global router (removeWireUsage, signal 6). The placement estimate is
-# set first and the SPEF then read over it, so every unchanged net keeps
-# its extracted parasitics.
-estimate_parasitics -placement
-read_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+if { $scope eq "core" } {
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+  if { $mode ne "shift" } {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  }
+}
+
+proc slack_line { label } {
+  set line "eco: $::mode $::scope $label"
+  foreach corner $::corners {
+    append line [format ", %s setup %.1f ps hold %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  return $line
+}
+utl::info FLW 995 [slack_line before]
 
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
-utl::info FLW 995 [format "eco: %s %s before, setup %.1f ps, hold %.1f ps" $mode $corner \
-  $setup_before $hold_before]
+set repair_setup [expr { $scope eq "core" && $mode eq "func" && $setup_before < 0 }]
+set guard_file [file join $::env(RESULTS_DIR) 5_4_eco_${mode}_guard.txt]
+set block [ord::get_db_block]
 
-set repair_setup [expr { [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) == 1 }]
-if { $hold_before >= 0 && (!$repair_setup || $setup_before >= 0) } {
-  utl::info FLW 996 "eco: $mode $corner has no violation, database left as it is"
+# Guard list for the edge session
+if { $scope eq "core" } {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $::env(HOLD_SETUP_GUARD)] {
+    set net [[[$path_end path] pin] net]
+    if { $net ne "NULL" } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set stream [open $guard_file w]
+  puts $stream [join [dict keys $nets] "\n"]
+  close $stream
+  utl::info FLW 985 "eco: [dict size $nets] nets into endpoints under $::env(HOLD_SETUP_GUARD) ps of setup slack at SS"
+}
+
+if { $hold_before >= 0 && !$repair_setup } {
+  utl::info FLW 996 "eco: $mode $scope has no violation, database left as it is"
   exit
+}
+
+set guarded {}
+if { $scope eq "edge" } {
+  if { ![file readable $guard_file] } {
+    utl::error FLW 984 "eco: no guard list [file tail $guard_file] from the core session"
+  }
+  set stream [open $guard_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+  close $stream
+  utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -136,12 +197,16 @@ global_route -start_incremental
 # stopped the repair with RSZ-0074 (no tree from the global routes for a
 # routed net) after 1,100 moves; sizing, threshold-voltage swaps, pin swaps
 # and cloning remain (runs/awb_top_third_pass.rst, section 6).
-if { $repair_setup && $setup_before < 0 } {
+if { $repair_setup } {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose
 }
-if { $hold_before < 0 } {
+if { [sta::worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 }
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
+utl::info FLW 982 [slack_line "after repair, before routing"]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -177,20 +242,20 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 997 "eco: $mode $corner, [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
+utl::info FLW 997 "eco: $mode $scope, [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
 # The layout keeps a few gcells of overflow from its global route, so the
 # incremental route must accept it (GRT-0116 otherwise), as in the flow's
 # own route stage (route_pre.tcl).
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -resistance_aware
 set restored [guide_restore $block $guides $touched]
-utl::info FLW 994 "eco: $mode $corner, old guides put back on $restored nets"
+utl::info FLW 994 "eco: $mode $scope, old guides put back on $restored nets"
 
 # ----------------------------------------------------------------------------
 # Route, fill and write
 # ----------------------------------------------------------------------------
 # The router's settings of the flow's detailed-route stage
 set_thread_count $::env(NUM_CORES)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_${mode}_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_${scope}_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) ne "" } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -202,15 +267,15 @@ if { [check_antennas] } {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${corner}_${mode}_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_${scope}_antennas.log
 if { ![design_is_routed] } {
-  utl::error FLW 999 "eco: $mode $corner left unrouted nets"
+  utl::error FLW 999 "eco: $mode $scope left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 utl::info FLW 998 [format "eco: %s %s repaired, %d cells; the next session extracts the result" \
-  $mode $corner [llength [$block getInsts]]]
+  $mode $scope [llength [$block getInsts]]]
 
 write_db $::env(ECO_DB)

@@ -4,20 +4,24 @@
 
 # The flow's own repair after the tree leaves out port paths and the
 # crossings between core_clk and cfg_clk, because with both corners loaded
-# their clock latencies mix (clock.tcl). This stage repairs them with one
-# corner loaded, as sign-off times them. It runs after the tree on placement
-# parasitics and again after global routing on global-route parasitics
-# (HOLD_PARASITICS = global_routing), where the new cells' nets are routed
-# incrementally so that detailed routing finds a guide for each.
+# their clock latencies mix (clock.tcl). This stage repairs timing again in
+# sessions of their own, after the tree on placement parasitics and after
+# global routing on global-route parasitics (HOLD_PARASITICS =
+# global_routing), where the new cells' nets are routed incrementally so
+# that detailed routing finds a guide for each.
 #
-# A fast session sees setup only at FF, so its hold buffers once landed on
-# paths that were critical at SS (-347.9 to -1,009.3 ps). The slow
-# functional session runs first and lists the nets into endpoints with less
-# than HOLD_SETUP_GUARD of setup slack at SS, and the fast functional
-# session leaves those nets alone. Shift hold needs no list, since the
-# resizer buffers only the violating loads, which are SI pins, and their
-# setup is cut outside shift. A report session at SS (HOLD_ACTION = report)
-# follows each fast session and writes nothing.
+# The slow functional session repairs setup and then hold at SS, as
+# sign-off times them; at global route it is the repair after global
+# routing. It writes the setup slack of every endpoint net at SS. The
+# session with both corners loaded (HOLD_CORNER = both) repairs hold
+# without breaking setup at either corner, with the ports and the
+# crossings cut as in the tree stage. The fast functional session then
+# repairs those at FF alone and leaves alone each net whose setup slack
+# at SS is smaller than three times the hold it lacks at FF, plus
+# HOLD_SETUP_GUARD, since a delay cell is about three times slower at SS.
+# Shift hold needs no guard, since the resizer buffers only the violating
+# loads, which are SI pins, and their setup is cut outside shift. A report
+# session at SS (HOLD_ACTION = report) writes nothing.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(HOLD_CORNER)
@@ -27,13 +31,30 @@ if { $action ni {repair report} } {
   utl::error FLW 994 "hold: HOLD_ACTION must be repair or report, not $action"
 }
 set guard_file $::env(HOLD_DB).guard
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+if { $corner eq "both" } {
+  define_corners slow fast
+  foreach library_corner {slow fast} {
+    foreach lib $::env([string toupper $library_corner]_LIB_FILES) {
+      read_liberty -corner $library_corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 read_db $::env(HOLD_DB)
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
+if { $corner eq "both" } {
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+  if { $mode ne "shift" } {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  }
+}
 source $::env(LAYER_PARASITICS_FILE)
 set parasitics placement
 if { [info exists ::env(HOLD_PARASITICS)] && $::env(HOLD_PARASITICS) ne "" } {
@@ -61,19 +82,33 @@ if { $action eq "report" } {
 # Setup guard
 set block [ord::get_db_block]
 set guarded {}
-if { $corner eq "fast" && $mode eq "func" } {
+if { $corner eq "fast" && $mode eq "func" && $action eq "repair" } {
   if { ![file exists $guard_file] } {
-    utl::error FLW 995 "hold: no setup guard list [file tail $guard_file] from the slow session"
+    utl::error FLW 995 "hold: no setup list [file tail $guard_file] from the slow session"
   }
+  set setup_slack [dict create]
   set stream [open $guard_file]
-  foreach name [split [string trim [read $stream]] "\n"] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" } {
-      $net setDoNotTouch 1
-      lappend guarded $net
-    }
+  foreach line [split [string trim [read $stream]] "\n"] {
+    dict set setup_slack [lindex $line 0] [lindex $line 1]
   }
   close $stream
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set net [[[$path_end path] pin] net]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set name [get_full_name $net]
+    set lacking [expr { $::env(HOLD_SLACK_MARGIN) - 1e12 * [$path_end slack] }]
+    if { [dict exists $setup_slack $name]
+         && [dict get $setup_slack $name] < 3.0 * $lacking + $::env(HOLD_SETUP_GUARD) } {
+      set db_net [$block findNet $name]
+      if { $db_net ne "NULL" && ![$db_net isDoNotTouch] } {
+        $db_net setDoNotTouch 1
+        lappend guarded $db_net
+      }
+    }
+  }
   utl::info FLW 996 "hold: [llength $guarded] nets held for setup at SS"
 }
 
@@ -87,6 +122,26 @@ foreach inst [$block getInsts] {
 if { $parasitics eq "global_routing" } {
   global_route -start_incremental
 }
+# Setup at SS
+# The slow functional session repairs setup too, with the one corner that
+# sign-off times it at. With both corners loaded, cfg_clk takes the fast
+# latency up to its gate on the capture side, and the flow's repair after
+# global routing stalled at -1,118.7 ps on AXI4-Lite read data that one
+# corner alone reads at -195 ps (runs/awb_top_fourth_pass.rst).
+# Buffer removal on a globally routed database stopped the incremental
+# route (GRT-0228, edge usage 65535), so it is left out there.
+# The repair is bounded: on a path that crosses the die twice it made no
+# progress after 2,570 moves (runs/awb_top_fourth_pass.rst).
+if { $corner eq "slow" && $mode eq "func" } {
+  repair_design_helper
+  if { $parasitics eq "global_routing" } {
+    repair_timing_helper -setup -skip_buffer_removal -max_iterations $::env(HOLD_SETUP_MOVES)
+  } else {
+    repair_timing_helper -setup -max_iterations $::env(HOLD_SETUP_MOVES)
+  }
+  utl::info FLW 980 [format "hold: %s %s setup repaired, setup %.1f ps" $mode $corner [sta::worst_slack -max]]
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 foreach net $guarded {
   $net setDoNotTouch 0
@@ -130,7 +185,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 if { $parasitics eq "global_routing" } {
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -resistance_aware
 }
 
 estimate_parasitics -$parasitics
@@ -138,20 +193,27 @@ utl::info FLW 991 [format "hold: %s %s after, setup %.1f ps, hold %.1f ps, %d ce
   [sta::worst_slack -max] [sta::worst_slack -min] \
   [llength [$block getInsts]]]
 
-# Guard list for the fast sessions
+# Setup slack of every endpoint net at SS, for the fast session
 if { $corner eq "slow" && $mode eq "func" } {
   set nets [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                      -slack_max $::env(HOLD_SETUP_GUARD)] {
+                      -slack_max 400] {
     set net [[[$path_end path] pin] net]
-    if { $net ne "NULL" } {
-      dict set nets [get_full_name $net] 1
+    if { $net eq "NULL" } {
+      continue
+    }
+    set name [get_full_name $net]
+    set slack [expr { 1e12 * [$path_end slack] }]
+    if { ![dict exists $nets $name] || [dict get $nets $name] > $slack } {
+      dict set nets $name $slack
     }
   }
   set stream [open $guard_file w]
-  puts $stream [join [dict keys $nets] "\n"]
+  dict for { name slack } $nets {
+    puts $stream [format "%s %.1f" $name $slack]
+  }
   close $stream
-  utl::info FLW 998 "hold: [dict size $nets] nets into endpoints under $::env(HOLD_SETUP_GUARD) ps of setup slack at SS"
+  utl::info FLW 998 "hold: setup slack at SS of [dict size $nets] endpoint nets written"
 }
 
 write_db $::env(HOLD_DB)
