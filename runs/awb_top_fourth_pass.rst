@@ -144,7 +144,9 @@ buffers), then its timing repair removed and inserted buffers in turn
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (531, 165) usage=65535 limit=3300
 
 Buffer removal is now left out of the setup repair on global-route
-parasitics.
+parasitics. In the fourth run the slow session's setup repair after the
+tree made no progress after 2,570 moves on the AXI4-Lite read data path of
+section 2 (-156.5 ps), so it is bounded to 800 moves (``HOLD_SETUP_MOVES``).
 
 6. Flat timing constraints
 ==========================
@@ -167,3 +169,45 @@ the new script on the same copy inserted 30 hold buffers (FF hold -5.4 to
 on 44,373 others, and the detailed route ended with the one violation that
 the layout already had. The round is now a stage of the build
 (``ROUTED_STAGE_top := eco``).
+
+8. The flow of 00a5c53, to global route
+=======================================
+
+``make final-top`` at 00a5c53 (run 5) started from the placement of run 1
+(the same floorplan and netlist gave the same placement, -108.2 ps). The
+tree stage's two-corner repair, with the crossings cut, ended at -120.8 ps
+on 115 endpoints. The hold stage's sessions read as below, at SS for setup
+and at the session's corner for hold.
+
+===============  =================  ================  ==============  =======
+Session          Setup before (ps)  Setup after (ps)  Hold after      Cells
+===============  =================  ================  ==============  =======
+Tree, SS         -156.5             -196.1            +10.9 (SS)      48,345
+Tree, both       -299.4 (mixed)     -299.4 (mixed)    +10.0           48,561
+Tree, FF         n/a                n/a               +9.9 (FF)       49,031
+Tree, SS report  -196.1             n/a               +20.2 (SS)      49,031
+Route, SS        -312.5             -122.5            +14.4 (SS)      49,135
+Route, both      -224.3 (mixed)     -224.3 (mixed)    +10.1           49,159
+Route, FF        n/a                n/a               +10.1 (FF)      49,218
+Route, SS report -122.6             n/a               +16.8 (SS)      49,218
+===============  =================  ================  ==============  =======
+
+With both corners loaded the session's worst setup mixes the corners on
+the crossings, which it does not repair; its hold repair kept setup at
+either corner as it was. The fast functional sessions held 5 and 8 nets
+for setup at SS, and setup at SS after them was unchanged, where the third
+pass's had lost 661.4 ps. The setup repair after the tree ended worse than
+it began (-156.5 to -196.1 ps, TNS -11.7 to -8.4 ns): it trades the worst
+path for the total.
+
+The global route, resistance-aware, found no overflow on M2 to M7 in 5
+minutes (633,842 um; M7 carries 4.4% against 1.7% before)::
+
+   Total          7782784        968689           12.45%             0 /  0 /  0
+
+Setup at SS on the global routes was -312.5 ps before the repair after
+global routing and -122.5 ps after it (design repair: 62 buffers on 58
+nets; timing repair: 872 resized, 29 buffers, 2 clones, 44 pin swaps). The
+bar for this point, setup at SS within 5% of the period (44.4 ps), is missed by
+78.1 ps. The worst path is still the AXI4-Lite read data of section 2,
+which crosses the die twice.

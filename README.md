@@ -124,7 +124,7 @@ The project needs these installed tools:
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform) | floorplan, placement and the rest of the flow |
 | Verilator | testbenches (through `signoff`) |
-| Icarus Verilog | four-state reset simulation and scan shift simulation |
+| Icarus Verilog | four-state reset simulation, scan shift simulation, TAP and MBIST netlist simulations |
 | Python 3 | reference models and case generators |
 | KLayout | layout pictures |
 
@@ -147,20 +147,36 @@ placed partition and on the top's synthesized netlist. The last line is
     make synth-stats floorplan-stats place-stats
     make cts-stats route-stats final-stats views-stats
     make synth-top floorplan-top place-top
-    make cts-top route-top final-top
+    make cts-top grt-top route-top eco-top final-top
     make ir-estimate-top
     make signoff
+    make handoff
+    make images
 
-`make eco-top` runs the last-violation round on the routed top
-(`flow/awb_top/eco.tcl`), one corner and mode a session. It is not yet part
-of the build: `make final-top` reads the routed database directly.
+`make final-top` runs the top's last-violation round on the routed
+database (`flow/awb_top/eco.tcl`, `make eco-top`) before the final stage.
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
 chain lists in `handoff/`, `scripts/scan_shift_sim.sh`,
-`scripts/reset_xsim.sh` and `scripts/check_level.tcl` on the final
-netlists and databases. Every step runs, and the target fails at the end
-if any step failed.
+`scripts/reset_xsim.sh`, the TAP and MBIST netlist simulations
+(`scripts/tap_sim.sh`, `scripts/mbist_sim.sh`) with the TAP instruction
+list in `handoff/`, `scripts/check_level.tcl` and the scan isolation proof
+on the final netlists and databases. Every step runs, and the target fails
+at the end if any step failed.
+
+`make handoff` writes the views for the SoC top into `build/handoff/LEVEL/`
+for `awb_stats` and `awb_top`, from the final database and the parasitics
+that sign-off extracted. None of them is committed.
+
+| File | Content |
+|---|---|
+| `LEVEL.gds` | layout (the top includes the partitions) |
+| `LEVEL.lef` | abstract: signal pins and blockages up to M6 (`awb_stats`) or M7 (`awb_top`), supply pins |
+| `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | timing models of the functional mode, one session a corner, without driving cells |
+| `LEVEL.v`, `LEVEL_physical.v` | netlists without and with fill, tap and decap cells |
+| `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | extracted parasitics |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_mbist.sdc` | constraints of each mode, in ps and fF |
 
 Each stage keeps its database under `build/` and runs again only when the
 content of its inputs changes. `build/` may be a link to a folder elsewhere.
@@ -187,4 +203,5 @@ command is worked round otherwise, and no `tool:` row is open.
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits, open items |
 | `scripts/` | project checks and utilities |
 | `doc/` | specification, interface, integration notes, review table |
-| `runs/` | run table, run records, layout pictures |
+| `runs/` | run table, run records, layout and congestion pictures |
+| `handoff/` | chain lists and TAP instruction list, generated from the final netlists |
