@@ -209,3 +209,68 @@ carry about 7 mW against about 11.5 mW in the middle columns, so no new
 peak of drop is expected, but VSS stood at 1.93% against 2.0% and is
 measured again. The gain box clears the filter's halo, and its longest run,
 to pipe 0, is 168 to 190 um over two register stages.
+
+4 Top closure
+=============
+
+The misses of the top after the third pass were taken by class. Each is
+listed below with its fix and the run that judges it.
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Closed by                          |
++=====+================================+======================================+====================================+
+| 1   | The top floorplan ignored the  | The buffers and filter spectrum      | make final-top at 00a5c53: 0       |
+|     | data flow: the FFT buffers,    | stand in two stacks in the east      | gcells of global overflow on M2 to |
+|     | the bias map and the filter    | column around the engine, the bias   | M7 (third pass 8); setup at SS     |
+|     | spectrum stood along the north | map beside the peak search, the west | -122.5 ps after the repair after   |
+|     | edge, so the butterfly's and   | stack lowered 26.0 um for the        | global routing against the bar of  |
+|     | filter's buses crossed the     | strip's entry, the strip's and       | 44.4 ps (open); signed off -488.4  |
+|     | north strip under M1 to M4     | entry's tracks derived (Aoraki-AWB   | ps at SS against -985.7 ps         |
+|     | blockages, and the engine was  | Specification, section 10.2),        | (Aoraki-AWB run record of the      |
+|     | packed at 0.70 into the strip. | density 0.50.                        | fourth pass, sections 8 and 9).    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 2   | Hold repair broke setup at SS: | A session with both corners loaded   | Same run: setup at SS -196.1 ps    |
+|     | the fast sessions buffered     | repairs hold with setup in view, the | before and after the tree's fast   |
+|     | paths critical at SS (-347.9   | fast session repairs only ports and  | sessions, -122.5 and -122.6 ps at  |
+|     | to -1,009.3 ps).               | crossings and leaves alone nets with | global route; hold passes in every |
+|     |                                | too little setup slack at SS for the | mode and corner at sign-off (+8.6  |
+|     |                                | hold they lack, shift buffers drive  | ps, was -74.1 ps). Closed.         |
+|     |                                | SI pins only, and a report session   |                                    |
+|     |                                | at SS closes the stage.              |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 3   | The repair after global        | It runs in the hold stage's slow     | Same run: -312.5 to -122.5 ps at   |
+|     | routing was left out at M7.    | session with one corner loaded; the  | SS on global routes, 800 moves, no |
+|     |                                | flow's own two-corner repair mixed   | stall. Runs in the build; the bar  |
+|     |                                | the corners on the cfg_clk crossings | of 44.4 ps is open.                |
+|     |                                | and stalled. Global routes are       |                                    |
+|     |                                | resistance-aware.                    |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 4   | The top's clock tree: port     | Targets in the Aoraki-AWB            | Open: port-register skew 162.3 ps  |
+|     | registers unbalanced,          | Specification, section 2.1, clock    | at SS, clock-pin slew 139.6 ps at  |
+|     | clock-pin slew at TT over 60   | nets on M4 to M7 without a           | TT on one pin; registers beside    |
+|     | ps on the tck and cfg_clk      | non-default rule, resistance-aware   | the clock port delayed by latency  |
+|     | leaves, clock nets detouring.  | routes.                              | balancing (fourth pass, sections 2 |
+|     |                                |                                      | and 9).                            |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 5   | The last-violation round was   | eco.tcl is a stage of make           | Same run: the round ran in make    |
+|     | outside the build.             | final-top, extraction in its own     | final-top (func core 642 cells,    |
+|     |                                | session, repair with both corners    | func edge 156 cells, FF hold -76.0 |
+|     |                                | loaded and the SPEF read for each    | to +8.8 ps before routing), no     |
+|     |                                | corner, then ports and crossings at  | EST-0104. Closed as a stage; its   |
+|     |                                | FF.                                  | setup repair by sizing is weak     |
+|     |                                |                                      | (open under slack).                |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 6   | Flat timing: 32 warnings from  | The cut goes through the pins where  | 0 warnings (09f496c, ee172f2       |
+|     | partition scan_in cuts         | they are hierarchical.               | layout); on the 00a5c53 layout     |
+|     | matching no endpoint.          |                                      | hold passes flat (+12.7 and +8.6   |
+|     |                                |                                      | ps), setup fails (-844.2 ps,       |
+|     |                                |                                      | open).                             |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 7   | Level checks and routing:      | The FFT buffers moved to the east    | Open: six routing violations (four |
+|     | AXI4-Lite and scan-port        | column.                              | M4 spacing at the macro abutments, |
+|     | register spreads, one M2       |                                      | two M6 shorts at the edge of       |
+|     | spacing violation beside an    |                                      | u_stats3); the port-register       |
+|     | FFT buffer.                    |                                      | spreads of the level checks fail   |
+|     |                                |                                      | (AXI4-Lite 80.1 ps, scan 321.5 ps  |
+|     |                                |                                      | at SS).                            |
++-----+--------------------------------+--------------------------------------+------------------------------------+

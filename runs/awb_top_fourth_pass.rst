@@ -179,18 +179,18 @@ tree stage's two-corner repair, with the crossings cut, ended at -120.8 ps
 on 115 endpoints. The hold stage's sessions read as below, at SS for setup
 and at the session's corner for hold.
 
-===============  =================  ================  ==============  =======
-Session          Setup before (ps)  Setup after (ps)  Hold after      Cells
-===============  =================  ================  ==============  =======
-Tree, SS         -156.5             -196.1            +10.9 (SS)      48,345
-Tree, both       -299.4 (mixed)     -299.4 (mixed)    +10.0           48,561
-Tree, FF         n/a                n/a               +9.9 (FF)       49,031
-Tree, SS report  -196.1             n/a               +20.2 (SS)      49,031
-Route, SS        -312.5             -122.5            +14.4 (SS)      49,135
-Route, both      -224.3 (mixed)     -224.3 (mixed)    +10.1           49,159
-Route, FF        n/a                n/a               +10.1 (FF)      49,218
-Route, SS report -122.6             n/a               +16.8 (SS)      49,218
-===============  =================  ================  ==============  =======
+================  =================  ================  ==============  =======
+Session           Setup before (ps)  Setup after (ps)  Hold after      Cells
+================  =================  ================  ==============  =======
+Tree, SS          -156.5             -196.1            +10.9 (SS)      48,345
+Tree, both        -299.4 (mixed)     -299.4 (mixed)    +10.0           48,561
+Tree, FF          n/a                n/a               +9.9 (FF)       49,031
+Tree, SS report   -196.1             n/a               +20.2 (SS)      49,031
+Route, SS         -312.5             -122.5            +14.4 (SS)      49,135
+Route, both       -224.3 (mixed)     -224.3 (mixed)    +10.1           49,159
+Route, FF         n/a                n/a               +10.1 (FF)      49,218
+Route, SS report  -122.6             n/a               +16.8 (SS)      49,218
+================  =================  ================  ==============  =======
 
 With both corners loaded the session's worst setup mixes the corners on
 the crossings, which it does not repair; its hold repair kept setup at
@@ -211,3 +211,86 @@ nets; timing repair: 872 resized, 29 buffers, 2 clones, 44 pin swaps). The
 bar for this point, setup at SS within 5% of the period (44.4 ps), is missed by
 78.1 ps. The worst path is still the AXI4-Lite read data of section 2,
 which crosses the die twice.
+
+9. Routed, last-violation round and sign-off
+============================================
+
+Detailed routing of run 5 took 37.2 minutes and ended with 6 violations
+after 64 iterations. The last-violation round then ran as a stage of
+``make final-top``:
+
+===========  ==================================  ===================================  =====
+Session      Before                              After repair                         Cells
+===========  ==================================  ===================================  =====
+func, core   SS -302.3 / +1.6, FF +54.1 / -31.2  SS -300.4 / +20.7, FF +55.1 / +10.0  642
+func, edge   FF +52.0 / -76.0                    FF +52.0 / +8.8                      156
+shift, core  no violation                        n/a                                  0
+shift, edge  no violation                        n/a                                  0
+===========  ==================================  ===================================  =====
+
+Figures are setup / hold in ps. With both corners loaded, setup at SS mixes
+the corners on the crossings, and sizing alone left it as it was. The
+round's routes ended with the same 6 violations each time, and the
+detailed route now stops after 12 iterations in the round.
+
+``signoff run signoff/awb_top.toml --record`` on the result: SIGNOFF OPEN,
+25 checks pass (drc, lvs, ir, gatesim 24 of 24, equiv, rtl, structure,
+crossings, sdc, constrained, exceptions, parasitics, power 84.6 mW,
+coverage, bench, grid, macros, placement, corners, lock, size, design),
+four open. The figures before and after the pass are listed below.
+
+=============================  =======================================  =========================================
+Item                           Third pass (ee172f2)                     Fourth pass (00a5c53)
+=============================  =======================================  =========================================
+Setup at SS, registers         -985.7 ps, 2,350 endpoints               -488.4 ps, 206 of 6,161 endpoints
+Setup at TT, registers         fails                                    -120.8 ps, 6 endpoints
+Output setup at SS             -454.6 ps (``pix1_tready``)              -836.5 ps (``gain2_data[47]``), 86 of 210
+Hold, every mode and corner    -74.1 ps (shift FF)                      +8.6 ps, passes
+Port-register skew at SS       110.7 ps, 69 of 135 over                 162.3 ps, 66 of 135 over
+Clock-pin slew at TT           109.9 ps on 27 pins                      139.6 ps on 1 pin
+Slew over 320 ps at SS         787 pins                                 138 pins
+Routing violations             1                                        6
+IR drop, VDD / VSS             1.13% / 1.93%                            1.57% / 1.84%
+Flat setup SS / FF             -985.7 / -34.5 ps                        -844.2 / -259.8 ps
+Flat hold SS / FF              +16.2 / -95.9 ps, 32 warnings            +12.7 / +8.6 ps, no warning
+=============================  =======================================  =========================================
+
+The worst register and output paths start at the ``gain2_data[47]``
+register in the south margin, whose QN net carries 83.6 fF against a limit
+of 46.1 fF: it drives the port and the AXI4-Lite read-back of the gain
+from the south margin, and its hold buffer ``hold17281`` sees 1.175 ns of
+slew. The repairs leave the gain registers' output nets alone, since they
+are port nets, so a buffer behind the register for the read-back is the
+next fix. The routing violations are of two kinds: four M4 spacing
+markers where the lowest pin of an upper macro lies 0.048 um above the
+abutting lower macro, which needs a gap of one row between stacked
+macros, and two M6 shorts with the east edge of ``u_stats3`` in the 4.3 um
+gap beside the west stack, which needs a routing keep-out along the
+partition's edge. The port-register skew comes from the clock divider's
+enable register by the clock port (756.8 ps against a mean of 594.4 ps),
+which the tree's latency balancing delays to the far sinks.
+
+The project's steps of ``make signoff`` on the same layout: chain lists
+(32 chains of 282 to 283 registers, 58 lockup latches), shift simulation,
+reset X simulation, scan isolation proof, TAP simulation and MBIST
+simulation (zero delay) pass; flat timing fails on setup; the level checks
+pass SLVT (12.3% top, 14.5% partition, 13.4% block), chains and the
+floorplan targets (``scripts/check_floorplan.tcl`` now holds the east
+column stacks, and fails the ee172f2 layout on them) and fail the
+port-register spreads of gain1, AXI4-Lite, MBIST and scan. The partition's
+sign-off run repeated SIGNOFF PASS (setup +4.5 ps, hold +10.4 ps).
+
+10. Next fixes
+==============
+
+- A buffer between each gain register and the AXI4-Lite read-back, so the
+  port net carries the port alone.
+- One row between stacked macros and a keep-out along the partitions'
+  east and west edges on M1 to M6.
+- The AXI4-Lite read path of section 2, which crosses the die twice: the
+  table read register in the west column (section 3) now that the long
+  nets are routed by resistance.
+- The port registers' clocks: the clock divider's and reset synchronizer's
+  registers beside the clock port are delayed by the tree's latency
+  balancing to the far sinks, and the scan-port registers spread over
+  321.5 ps.

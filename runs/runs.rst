@@ -9,58 +9,62 @@ and hold is at FF. Placement figures use ideal clocks, and figures from
 routing on use extracted parasitics. Figures through the SRAMs rest on
 their typical view and are estimates.
 
-======================  =========  =======  ==========  ======  ========  ======  ========  ===  ======  =====================
-Run                     Level      Commit   Stage       WNS     TNS       Hold    Overflow  DRC  Area    Record
-======================  =========  =======  ==========  ======  ========  ======  ========  ===  ======  =====================
-place, no ABC period    awb_stats  (work)   placement   +7.5    0         +11.2   n/a       n/a  6,688   awb_stats_place.rst
-place                   awb_stats  3f2cf93  placement   +18.0   0         +11.2   n/a       n/a  6,688   awb_stats_place.rst
-place, density 0.50     awb_top    (work)   placement   -230.2  -4,275    n/a     n/a       n/a  75,960  awb_top_place.rst
-place, density 0.70     awb_top    3f2cf93  placement   -0.1    -0.2      -6.2    n/a       n/a  75,960  awb_top_place.rst
-place, chains stitched  awb_stats  5175d8c  placement   +22.1   0         -3.5    n/a       n/a  6,688   scan_stitch_place.rst
-route, first            awb_stats  (work)   final       -5.65   -11.7     n/a     0         0    6,688   awb_stats_route.rst
-route                   awb_stats  5175d8c  final       +4.7    0         +0.3    0         0    6,688   awb_stats_route.rst
-sign-off, first         awb_stats  5175d8c  sign-off    +3.8    0         +1.4    0         0    6,688   awb_stats_signoff.rst
-sign-off, PASS          awb_stats  e636868  sign-off    +2.0    0         +6.5    0         0    6,688   awb_stats_signoff.rst
-IR estimate             awb_top    5175d8c  placement   n/a     n/a       n/a     n/a       n/a  75,960  ir_estimate.rst
-tree, first             awb_top    (work)   clock tree  -660    n/a       n/a     n/a       n/a  75,960  awb_top_cts.rst
-place, chains stitched  awb_top    5175d8c  placement   -48.6   -622.9    -1.5    n/a       n/a  75,960  awb_top_place.rst
-place, register stages  awb_top    8efd29f  global pl.  n/a     n/a       n/a     n/a       n/a  75,960  awb_top_place.rst
-sign-off, PASS          awb_stats  ae7ba3f  sign-off    +4.5    0         +10.4   0         0    6,688   signoff.csv
-flat timing, alone      awb_stats  ae7ba3f  sign-off    +4.5    0         +10.4   n/a       n/a  6,688   flat_timing.rst
-trial trees             awb_top    5175d8c  clock tree  -277    n/a       n/a     n/a       n/a  75,962  awb_top_cts.rst
-place, channel rows     awb_top    ae7ba3f  placement   0.0     0.0       -12.1   n/a       n/a  75,962  awb_top_cts.rst
-tree, channel rows      awb_top    ae7ba3f  global rt.  -47.5   -675.5    -63.9   15,232    n/a  75,962  awb_top_cts.rst
-place, no channel rows  awb_top    (work)   placement   -864.1  -5,285    n/a     n/a       n/a  75,962  awb_top_cts.rst
-place, channel ends     awb_top    8c6899b  placement   -191.2  -1,115    n/a     n/a       n/a  75,962  awb_top_cts.rst
-tree, channel ends      awb_top    8c6899b  global rt.  -312.1  -22616    +1.5    3,274     n/a  75,962  awb_top_cts.rst
-place, gain box SW      awb_top    (work)   placement   0.0     0.0       -10.1   n/a       n/a  75,962  awb_top_second_pass.rst
-place, gain box north   awb_top    9a4ec46  placement   -15.7   -152.6    -12.2   n/a       n/a  75,962  awb_top_second_pass.rst
-tree, gain box north    awb_top    9a4ec46  clock tree  -121.5  -20,279   +10.0   n/a       n/a  75,962  awb_top_second_pass.rst
-global rt., box north   awb_top    9a4ec46  global rt.  -409.5  -210,545  -90.2   18,934    n/a  75,962  awb_top_second_pass.rst
-place, box SW, 0.70     awb_top    (work)   placement   +0.7    0.0       -10.8   n/a       n/a  75,962  awb_top_second_pass.rst
-tree, box SW, 0.70      awb_top    (work)   clock tree  -237.0  -25,899   +10.0   n/a       n/a  75,962  awb_top_second_pass.rst
-global rt., SW, 0.70    awb_top    (work)   global rt.  -387.7  -113,772  -128.3  4,177     n/a  75,962  awb_top_second_pass.rst
-detail rt., SW, 0.70    awb_top    af003d8  detail rt.  n/a     n/a       n/a     4,177     35   75,962  awb_top_second_pass.rst
-sign-off, rebuilt       awb_stats  762576a  sign-off    +4.5    0         +10.4   0         0    6,688   signoff.csv
-place, third pass       awb_top    762576a  placement   +0.7    0.0       -10.8   n/a       n/a  75,962  awb_top_third_pass.rst
-tree, third pass        awb_top    762576a  clock tree  -115.3  n/a       +10.1   n/a       n/a  75,962  awb_top_third_pass.rst
-global rt., M2 to M9    awb_top    762576a  global rt.  -45.4   n/a       +10.0   0         n/a  75,962  awb_top_third_pass.rst
-sign-off, M2 to M9      awb_top    762576a  sign-off    -10.4   -42.5     -8.6    0         441  75,962  awb_top_third_pass.rst
-flat timing, M2 to M9   both       762576a  sign-off    -10.4   -42.5     -18.0   n/a       n/a  75,962  awb_top_third_pass.rst
-global rt., M2 to M7    awb_top    (work)   global rt.  -347.9  n/a       +7.8    8         n/a  75,962  awb_top_third_pass.rst
-sign-off, M2 to M7      awb_top    (work)   sign-off    -985.7  -260,200  -74.1   8         1    75,962  awb_top_third_pass.rst
-flat timing, M2 to M7   both       (work)   sign-off    -985.7  -566,811  -95.9   n/a       n/a  75,962  awb_top_third_pass.rst
-place, data flow, SE    awb_top    717c5f6  placement   -108.2  -4,160    n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
-global rt., data flow   awb_top    717c5f6  global rt.  -318.0  n/a       n/a     0         n/a  75,962  awb_top_fourth_pass.rst
-place, box SW, region   awb_top    (work)   placement   -55.7   -4,014    n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
-tree, box SW, region    awb_top    (work)   clock tree  -30.1   n/a       +10.0   n/a       n/a  75,962  awb_top_fourth_pass.rst
-global rt., box SW      awb_top    (work)   global rt.  -1045.5 n/a       n/a     89        n/a  75,962  awb_top_fourth_pass.rst
-global rt., resist.     awb_top    (work)   global rt.  -278.8  -108,380  n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
-flat timing, SDC cut    both       09f496c  sign-off    -985.7  -566,811  -95.9   n/a       n/a  75,962  awb_top_fourth_pass.rst
-reset X simulation      both       d6bdbab  synthesis   n/a     n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
-function checks         both       b1fca17  RTL         n/a     n/a       n/a     n/a       n/a  n/a     mutants.rst
-scan shift              both       670b00b  placement   n/a     n/a       n/a     n/a       n/a  n/a     scan.rst
-======================  =========  =======  ==========  ======  ========  ======  ========  ===  ======  =====================
+======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
+Run                     Level      Commit   Stage       WNS       TNS       Hold    Overflow  DRC  Area    Record
+======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
+place, no ABC period    awb_stats  (work)   placement   +7.5      0         +11.2   n/a       n/a  6,688   awb_stats_place.rst
+place                   awb_stats  3f2cf93  placement   +18.0     0         +11.2   n/a       n/a  6,688   awb_stats_place.rst
+place, density 0.50     awb_top    (work)   placement   -230.2    -4,275    n/a     n/a       n/a  75,960  awb_top_place.rst
+place, density 0.70     awb_top    3f2cf93  placement   -0.1      -0.2      -6.2    n/a       n/a  75,960  awb_top_place.rst
+place, chains stitched  awb_stats  5175d8c  placement   +22.1     0         -3.5    n/a       n/a  6,688   scan_stitch_place.rst
+route, first            awb_stats  (work)   final       -5.65     -11.7     n/a     0         0    6,688   awb_stats_route.rst
+route                   awb_stats  5175d8c  final       +4.7      0         +0.3    0         0    6,688   awb_stats_route.rst
+sign-off, first         awb_stats  5175d8c  sign-off    +3.8      0         +1.4    0         0    6,688   awb_stats_signoff.rst
+sign-off, PASS          awb_stats  e636868  sign-off    +2.0      0         +6.5    0         0    6,688   awb_stats_signoff.rst
+IR estimate             awb_top    5175d8c  placement   n/a       n/a       n/a     n/a       n/a  75,960  ir_estimate.rst
+tree, first             awb_top    (work)   clock tree  -660      n/a       n/a     n/a       n/a  75,960  awb_top_cts.rst
+place, chains stitched  awb_top    5175d8c  placement   -48.6     -622.9    -1.5    n/a       n/a  75,960  awb_top_place.rst
+place, register stages  awb_top    8efd29f  global pl.  n/a       n/a       n/a     n/a       n/a  75,960  awb_top_place.rst
+sign-off, PASS          awb_stats  ae7ba3f  sign-off    +4.5      0         +10.4   0         0    6,688   signoff.csv
+flat timing, alone      awb_stats  ae7ba3f  sign-off    +4.5      0         +10.4   n/a       n/a  6,688   flat_timing.rst
+trial trees             awb_top    5175d8c  clock tree  -277      n/a       n/a     n/a       n/a  75,962  awb_top_cts.rst
+place, channel rows     awb_top    ae7ba3f  placement   0.0       0.0       -12.1   n/a       n/a  75,962  awb_top_cts.rst
+tree, channel rows      awb_top    ae7ba3f  global rt.  -47.5     -675.5    -63.9   15,232    n/a  75,962  awb_top_cts.rst
+place, no channel rows  awb_top    (work)   placement   -864.1    -5,285    n/a     n/a       n/a  75,962  awb_top_cts.rst
+place, channel ends     awb_top    8c6899b  placement   -191.2    -1,115    n/a     n/a       n/a  75,962  awb_top_cts.rst
+tree, channel ends      awb_top    8c6899b  global rt.  -312.1    -22616    +1.5    3,274     n/a  75,962  awb_top_cts.rst
+place, gain box SW      awb_top    (work)   placement   0.0       0.0       -10.1   n/a       n/a  75,962  awb_top_second_pass.rst
+place, gain box north   awb_top    9a4ec46  placement   -15.7     -152.6    -12.2   n/a       n/a  75,962  awb_top_second_pass.rst
+tree, gain box north    awb_top    9a4ec46  clock tree  -121.5    -20,279   +10.0   n/a       n/a  75,962  awb_top_second_pass.rst
+global rt., box north   awb_top    9a4ec46  global rt.  -409.5    -210,545  -90.2   18,934    n/a  75,962  awb_top_second_pass.rst
+place, box SW, 0.70     awb_top    (work)   placement   +0.7      0.0       -10.8   n/a       n/a  75,962  awb_top_second_pass.rst
+tree, box SW, 0.70      awb_top    (work)   clock tree  -237.0    -25,899   +10.0   n/a       n/a  75,962  awb_top_second_pass.rst
+global rt., SW, 0.70    awb_top    (work)   global rt.  -387.7    -113,772  -128.3  4,177     n/a  75,962  awb_top_second_pass.rst
+detail rt., SW, 0.70    awb_top    af003d8  detail rt.  n/a       n/a       n/a     4,177     35   75,962  awb_top_second_pass.rst
+sign-off, rebuilt       awb_stats  762576a  sign-off    +4.5      0         +10.4   0         0    6,688   signoff.csv
+place, third pass       awb_top    762576a  placement   +0.7      0.0       -10.8   n/a       n/a  75,962  awb_top_third_pass.rst
+tree, third pass        awb_top    762576a  clock tree  -115.3    n/a       +10.1   n/a       n/a  75,962  awb_top_third_pass.rst
+global rt., M2 to M9    awb_top    762576a  global rt.  -45.4     n/a       +10.0   0         n/a  75,962  awb_top_third_pass.rst
+sign-off, M2 to M9      awb_top    762576a  sign-off    -10.4     -42.5     -8.6    0         441  75,962  awb_top_third_pass.rst
+flat timing, M2 to M9   both       762576a  sign-off    -10.4     -42.5     -18.0   n/a       n/a  75,962  awb_top_third_pass.rst
+global rt., M2 to M7    awb_top    (work)   global rt.  -347.9    n/a       +7.8    8         n/a  75,962  awb_top_third_pass.rst
+sign-off, M2 to M7      awb_top    (work)   sign-off    -985.7    -260,200  -74.1   8         1    75,962  awb_top_third_pass.rst
+flat timing, M2 to M7   both       (work)   sign-off    -985.7    -566,811  -95.9   n/a       n/a  75,962  awb_top_third_pass.rst
+place, data flow, SE    awb_top    717c5f6  placement   -108.2    -4,160    n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
+global rt., data flow   awb_top    717c5f6  global rt.  -318.0    n/a       n/a     0         n/a  75,962  awb_top_fourth_pass.rst
+place, box SW, region   awb_top    (work)   placement   -55.7     -4,014    n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
+tree, box SW, region    awb_top    (work)   clock tree  -30.1     n/a       +10.0   n/a       n/a  75,962  awb_top_fourth_pass.rst
+global rt., box SW      awb_top    (work)   global rt.  -1045.5   n/a       n/a     89        n/a  75,962  awb_top_fourth_pass.rst
+global rt., resist.     awb_top    (work)   global rt.  -278.8    -108,380  n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
+flat timing, SDC cut    both       09f496c  sign-off    -985.7    -566,811  -95.9   n/a       n/a  75,962  awb_top_fourth_pass.rst
+global rt., 00a5c53     awb_top    00a5c53  global rt.  -122.5    n/a       +10.1   0         n/a  75,962  awb_top_fourth_pass.rst
+sign-off, 00a5c53       awb_top    00a5c53  sign-off    -836.5    n/a       +8.6    0         6    75,962  awb_top_fourth_pass.rst
+flat timing, 00a5c53    both       00a5c53  sign-off    -844.2    -27,624   +8.6    n/a       n/a  75,962  awb_top_fourth_pass.rst
+sign-off, PASS again    awb_stats  00a5c53  sign-off    +4.5      0         +10.4   0         0    6,688   signoff.csv
+reset X simulation      both       d6bdbab  synthesis   n/a       n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
+function checks         both       b1fca17  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
+scan shift              both       670b00b  placement   n/a       n/a       n/a     n/a       n/a  n/a     scan.rst
+======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that
 recorded them. The sign-off figures of the partition are kept in

@@ -309,23 +309,62 @@ if { $design == "awb_stats" } {
     pass "four partitions R0 in pipe order on the south edge, channels at most 10 um"
   }
 
-  # North strip and corner
-  set die_y1 [$core yMax]
-  set north_ok 1
-  foreach ram [instances_of fakeram_256x64] {
-    if { [$ram getBBox] ne "" && [um [expr { $die_y1 - [[$ram getBBox] yMax] }]] > 1.0 } {
-      fail "[$ram getName] is not on the north edge"
-      set north_ok 0
+  # East column stacks
+  # The FFT buffers and the filter spectrum stand in two stacks east of
+  # the partition row with their pin edges facing each other, the bias map
+  # closes the west stack, and the west stack leaves the north strip's
+  # entry into the column free (Aoraki-AWB Specification, section 10.2).
+  set row_x1 0
+  foreach partition $partitions {
+    set row_x1 [expr { max($row_x1, [[$partition getBBox] xMax]) }]
+  }
+  set stacks {
+    west MY {u_search.u_fft_buf0.u_mem u_search.u_fft_buf2.u_mem u_search.u_bias_ram.u_mem}
+    east R0 {u_search.u_fft_buf1.u_mem u_search.u_fft_buf3.u_mem u_search.u_filter_ram.u_mem}
+  }
+  set stack_ok 1
+  foreach { side orientation names } $stacks {
+    set x0 ""
+    set top 0
+    foreach name $names {
+      set ram [$block findInst $name]
+      if { $ram == "NULL" } {
+        fail "$name not found"
+        set stack_ok 0
+        continue
+      }
+      set box [$ram getBBox]
+      if { [$ram getOrient] != $orientation } {
+        fail "$name orientation [$ram getOrient], the $side stack is $orientation"
+        set stack_ok 0
+      }
+      if { [$box xMin] < $row_x1 } {
+        fail "$name is not east of the partition row"
+        set stack_ok 0
+      }
+      if { $x0 ne "" && [$box xMin] != $x0 } {
+        fail "$name is not in line with the $side stack"
+        set stack_ok 0
+      }
+      set x0 [$box xMin]
+      set top [expr { max($top, [$box yMax]) }]
+      if { $side eq "east" && [um [expr { [$core xMax] - [$box xMax] }]] > 1.0 } {
+        fail "$name is not on the east edge"
+        set stack_ok 0
+      }
+    }
+    set gap [um [expr { [$core yMax] - $top }]]
+    if { $side eq "east" && $gap > 1.0 } {
+      fail [format "east stack %.2f um below the north edge" $gap]
+      set stack_ok 0
+    }
+    if { $side eq "west" && $gap < 20.0 } {
+      fail [format "west stack %.2f um below the north edge, the strip's entry needs 20 um" $gap]
+      set stack_ok 0
     }
   }
-  set filter [lindex [instances_of fakeram_256x128] 0]
-  set box [$filter getBBox]
-  if { [um [expr { [$core xMax] - [$box xMax] }]] > 1.0 || [um [expr { $die_y1 - [$box yMax] }]] > 1.0 } {
-    fail "filter spectrum is not in the north-east corner"
-    set north_ok 0
-  }
-  if { $north_ok } {
-    pass "FFT buffers and bias map on the north edge, filter spectrum in the north-east corner"
+  if { $stack_ok } {
+    pass "FFT buffers and filter spectrum in two stacks in the east column, pin edges facing, bias map in the west stack"
   }
 
   side_rule {s_axil_* tck trst_n tms tdi tdo scan_* bist_* clk rst_n cfg_phase test_mode} west

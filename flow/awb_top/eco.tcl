@@ -259,9 +259,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_${scope}_dr
 if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) ne "" } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+# The round routes only the nets that it touched. The few violations that
+# the route stage left took it 64 iterations there, so the round stops
+# after 12.
+lappend route_args -droute_end_iter 12
 detailed_route {*}$route_args
 if { [check_antennas] } {
   repair_antennas
