@@ -215,7 +215,9 @@ which crosses the die twice.
 9. Routed, last-violation round and sign-off
 ============================================
 
-Detailed routing of run 5 took 37.2 minutes and ended with 6 violations
+The flow files of c1579d7 rebuild this layout: they are those of 00a5c53
+with the round's detailed route stopped after 12 iterations, which was in
+place when the round ran. Detailed routing of run 5 took 37.2 minutes and ended with 6 violations
 after 64 iterations. The last-violation round then ran as a stage of
 ``make final-top``:
 

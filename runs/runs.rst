@@ -58,9 +58,9 @@ global rt., box SW      awb_top    (work)   global rt.  -1045.5   n/a       n/a 
 global rt., resist.     awb_top    (work)   global rt.  -278.8    -108,380  n/a     n/a       n/a  75,962  awb_top_fourth_pass.rst
 flat timing, SDC cut    both       09f496c  sign-off    -985.7    -566,811  -95.9   n/a       n/a  75,962  awb_top_fourth_pass.rst
 global rt., 00a5c53     awb_top    00a5c53  global rt.  -122.5    n/a       +10.1   0         n/a  75,962  awb_top_fourth_pass.rst
-sign-off, 00a5c53       awb_top    00a5c53  sign-off    -836.5    n/a       +8.6    0         6    75,962  awb_top_fourth_pass.rst
-flat timing, 00a5c53    both       00a5c53  sign-off    -844.2    -27,624   +8.6    n/a       n/a  75,962  awb_top_fourth_pass.rst
-sign-off, PASS again    awb_stats  00a5c53  sign-off    +4.5      0         +10.4   0         0    6,688   signoff.csv
+sign-off, c1579d7       awb_top    c1579d7  sign-off    -836.5    n/a       +8.6    0         6    75,962  awb_top_fourth_pass.rst
+flat timing, c1579d7    both       c1579d7  sign-off    -844.2    -27,624   +8.6    n/a       n/a  75,962  awb_top_fourth_pass.rst
+sign-off, PASS again    awb_stats  c1579d7  sign-off    +4.5      0         +10.4   0         0    6,688   signoff.csv
 reset X simulation      both       d6bdbab  synthesis   n/a       n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a       n/a       n/a     n/a       n/a  n/a     scan.rst

@@ -22,13 +22,13 @@ and runs named in each row; the records are under `runs/`, and the run of
 each figure is in `runs/runs.rst`.
 
 The partition `awb_stats` gives `SIGNOFF PASS` in a full sign-off run
-(`runs/signoff.csv`; first at ae7ba3f, again at 762576a and at 00a5c53 with
+(`runs/signoff.csv`; first at ae7ba3f, again at 762576a and at c1579d7 with
 the same figures). RTL is frozen at ae7ba3f (`runs/rtl_freeze.rst`).
 
 The top `awb_top` was given a floorplan from the data flow in the fourth
 pass (`runs/awb_top_fourth_pass.rst`): the FFT buffers and the filter
 spectrum stand in two stacks in the east column around the engine, and
-the north strip holds no macro. Built by `make final-top` at 00a5c53, with
+the north strip holds no macro. Built by `make final-top` from the files of c1579d7, with
 signals on M2 to M7, the global route has no overflow, the repair after
 global routing and the last-violation round run in the build, and the full
 sign-off run gives `SIGNOFF OPEN` with 25 checks passing, hold met in every
@@ -37,24 +37,24 @@ routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | `signoff run signoff/awb_stats.toml --record` at 00a5c53 |
+| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | `signoff run signoff/awb_stats.toml --record` at c1579d7 |
 | Core clock, partition, flat | slack >= 0 | +4.5 ps setup, +10.4 ps hold, all six sessions pass | `scripts/flat_timing.sh --level awb_stats` at ae7ba3f |
-| Core clock at SS, top, placed | WNS >= -44 ps | -108.2 ps, 21 endpoints (open) | `make place-top` at 00a5c53 |
-| Core clock at SS, top, global route | overflow 0, setup within 44.4 ps | overflow 0, setup -122.5 ps after the repair (open) | `make grt-top` at 00a5c53 |
-| Core clock, top, signed off | slack >= 0, every mode and corner | setup -488.4 ps (func SS, 206 endpoints), output setup -836.5 ps (`gain2_data[47]`), hold +8.6 ps, met (open) | `signoff run signoff/awb_top.toml --record` at 00a5c53 |
-| Flat timing, both levels | slack >= 0 | setup -844.2 ps SS, -259.8 ps FF; hold +12.7 ps SS, +8.6 ps FF; no warning (open) | `make flat-timing` at 00a5c53 |
-| Routing, top | signals on M2 to M7, no violation | none above M7, 6 violations: 4 M4 spacing at stacked-macro abutments, 2 M6 shorts at the edge of `u_stats3` (open) | `signoff run signoff/awb_top.toml` at 00a5c53 |
-| Static IR drop, top share | <= 2.0% | 1.57% VDD, 1.84% VSS | `signoff run signoff/awb_top.toml` at 00a5c53 |
+| Core clock at SS, top, placed | WNS >= -44 ps | -108.2 ps, 21 endpoints (open) | `make place-top` at c1579d7 |
+| Core clock at SS, top, global route | overflow 0, setup within 44.4 ps | overflow 0, setup -122.5 ps after the repair (open) | `make grt-top` at c1579d7 |
+| Core clock, top, signed off | slack >= 0, every mode and corner | setup -488.4 ps (func SS, 206 endpoints), output setup -836.5 ps (`gain2_data[47]`), hold +8.6 ps, met (open) | `signoff run signoff/awb_top.toml --record` at c1579d7 |
+| Flat timing, both levels | slack >= 0 | setup -844.2 ps SS, -259.8 ps FF; hold +12.7 ps SS, +8.6 ps FF; no warning (open) | `make flat-timing` at c1579d7 |
+| Routing, top | signals on M2 to M7, no violation | none above M7, 6 violations: 4 M4 spacing at stacked-macro abutments, 2 M6 shorts at the edge of `u_stats3` (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
+| Static IR drop, top share | <= 2.0% | 1.57% VDD, 1.84% VSS | `signoff run signoff/awb_top.toml` at c1579d7 |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
-| Port-register skew, top | within 44.4 ps of the mean | 162.3 ps at SS, 66 of 135 over (open) | `signoff run signoff/awb_top.toml` at 00a5c53 |
-| Clock-pin slew at TT, top | <= 60 ps | 139.6 ps on 1 pin (open) | `signoff run signoff/awb_top.toml` at 00a5c53 |
-| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 138 pins over 320 ps at SS, one pin at 83.6 fF (open) | `signoff run signoff/awb_top.toml` at 00a5c53 |
-| Power at the workload, top | estimate | 84.6 mW | `signoff run signoff/awb_top.toml` at 00a5c53 |
+| Port-register skew, top | within 44.4 ps of the mean | 162.3 ps at SS, 66 of 135 over (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
+| Clock-pin slew at TT, top | <= 60 ps | 139.6 ps on 1 pin (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
+| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 138 pins over 320 ps at SS, one pin at 83.6 fF (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
+| Power at the workload, top | estimate | 84.6 mW | `signoff run signoff/awb_top.toml` at c1579d7 |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
-| SLVT share | <= 25% | 12.3% top, 14.5% partition, 13.4% block | `scripts/check_level.tcl` at 00a5c53 |
+| SLVT share | <= 25% | 12.3% top, 14.5% partition, 13.4% block | `scripts/check_level.tcl` at c1579d7 |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` |
 | Die | rectangle near 1.6:1, 75,962 um2 | 348.624 x 217.890 um, 75,962 um2 (1.600:1) | `make floorplan-top` |
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
@@ -62,10 +62,10 @@ routing.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at ae7ba3f |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
-| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` at 00a5c53 |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` at 00a5c53 |
-| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001) | `scripts/tap_sim.sh` at 00a5c53 |
-| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles | `scripts/mbist_sim.sh` at 00a5c53 |
+| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` at c1579d7 |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` at c1579d7 |
+| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001) | `scripts/tap_sim.sh` at c1579d7 |
+| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles | `scripts/mbist_sim.sh` at c1579d7 |
 
 What is closed: specification and reference models, RTL (frozen at
 ae7ba3f), both testbenches with their mutant and coverage bars, constraints
