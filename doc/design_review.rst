@@ -219,15 +219,16 @@ listed below with its fix and the run that judges it.
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | No. | Finding                        | Fix                                  | Closed by                          |
 +=====+================================+======================================+====================================+
-| 1   | The top floorplan ignored the  | The buffers and filter spectrum      | make final-top at 00a5c53: 0       |
-|     | data flow: the FFT buffers,    | stand in two stacks in the east      | gcells of global overflow on M2 to |
-|     | the bias map and the filter    | column around the engine, the bias   | M7 (third pass 8); setup at SS     |
-|     | spectrum stood along the north | map beside the peak search, the west | -122.5 ps after the repair after   |
-|     | edge, so the butterfly's and   | stack lowered 26.0 um for the        | global routing against the bar of  |
-|     | filter's buses crossed the     | strip's entry, the strip's and       | 44.4 ps (open); signed off -488.4  |
-|     | north strip under M1 to M4     | entry's tracks derived (Aoraki-AWB   | ps at SS against -985.7 ps         |
-|     | blockages, and the engine was  | Specification, section 10.2),        | (Aoraki-AWB run record of the      |
-|     | packed at 0.70 into the strip. | density 0.50.                        | fourth pass, sections 8 and 9).    |
+| 1   | The top floorplan ignored the  | The buffers and filter spectrum      | make final-top from the files of   |
+|     | data flow: the FFT buffers,    | stand in two stacks in the east      | c1579d7: 0 gcells of global        |
+|     | the bias map and the filter    | column around the engine, the bias   | overflow on M2 to M7 (third pass   |
+|     | spectrum stood along the north | map beside the peak search, the west | 8); setup at SS -122.5 ps after    |
+|     | edge, so the butterfly's and   | stack lowered 26.0 um for the        | the repair after global routing    |
+|     | filter's buses crossed the     | strip's entry, the strip's and       | against the bar of 44.4 ps (open); |
+|     | north strip under M1 to M4     | entry's tracks derived (Aoraki-AWB   | signed off -488.4 ps at SS against |
+|     | blockages, and the engine was  | Specification, section 10.2),        | -985.7 ps (Aoraki-AWB run record   |
+|     | packed at 0.70 into the strip. | density 0.50.                        | of the fourth pass, sections 8 and |
+|     |                                |                                      | 9).                                |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | 2   | Hold repair broke setup at SS: | A session with both corners loaded   | Same run: setup at SS -196.1 ps    |
 |     | the fast sessions buffered     | repairs hold with setup in view, the | before and after the tree's fast   |
@@ -261,7 +262,7 @@ listed below with its fix and the run that judges it.
 |     |                                |                                      | (open under slack).                |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | 6   | Flat timing: 32 warnings from  | The cut goes through the pins where  | 0 warnings (09f496c, ee172f2       |
-|     | partition scan_in cuts         | they are hierarchical.               | layout); on the 00a5c53 layout     |
+|     | partition scan_in cuts         | they are hierarchical.               | layout); on the c1579d7 layout     |
 |     | matching no endpoint.          |                                      | hold passes flat (+12.7 and +8.6   |
 |     |                                |                                      | ps), setup fails (-844.2 ps,       |
 |     |                                |                                      | open).                             |
