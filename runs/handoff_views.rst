@@ -187,3 +187,9 @@ with flat timing. No Liberty for the shift or MBIST mode was written, so
 shift timing at the SoC rests on the netlist and its SDC. The views were
 read by OpenROAD and OpenSTA only, and the GDS files are the ones that
 sign-off checked, not checked again.
+
+On the layout of the fourth pass (the files of c1579d7), ``make
+handoff-views`` built every view of both levels in 4.0 minutes with four
+threads; the top's three SPEF files are 74.5 MB each and its GDS 92.0 MB.
+The Liberty comparison with flat timing above was not repeated on that
+layout.
