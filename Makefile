@@ -110,7 +110,7 @@ endef
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_FILES = flow/common/place_repair.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(DESIGN_$(1))/gain_region.tcl)
+PLACE_FILES = flow/common/place_repair.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(DESIGN_$(1))/gain_region.tcl flow/$(DESIGN_$(1))/gain_branch.tcl)
 
 define place_stage
 $(eval $(call content_stamp,$(1),place,$(call stamp,$(1),floorplan).done,$(FLOW_COMMON_FILES) $(call LEVEL_FILES,$(1)) $(PLACE_FILES) $(call stamp,$(1),floorplan).done,$(DONT_USE_PNR)))
@@ -141,7 +141,8 @@ $(eval $(call place_stage,top))
 orfs_backend = $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/backend.mk DONT_USE_CELLS='$(DONT_USE_PNR)'
 BACKEND_FILES = flow/common/backend.mk flow/$(DESIGN_$(1))/backend.mk
 CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(DESIGN_$(1))/clock.tcl \
-  $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl flow/$(DESIGN_$(1))/hold.tcl) \
+  $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/setup_guard.tcl \
+    flow/$(DESIGN_$(1))/port_balance.tcl flow/$(DESIGN_$(1))/sram_clock.tcl) \
   $(wildcard constraints/$(DESIGN_$(1))/*.sdc)
 
 # Hold repair of a level that has a hold script, one corner and mode a
@@ -157,15 +158,24 @@ hold_stage = $(if $(wildcard flow/$(DESIGN_$(1))/hold.tcl),$(foreach session,$(H
     HOLD_CORNER=$(word 1,$(subst :, ,$(session))) HOLD_MODE=$(word 2,$(subst :, ,$(session))) \
     HOLD_ACTION=$(word 3,$(subst :, ,$(session))) run &&) true)
 
+# Port registers of a level that has a balance script are brought to the
+# clock's mean arrival at SS after the tree, before the hold stage, and
+# measured again at FF.
+balance_stage = $(if $(wildcard flow/$(DESIGN_$(1))/port_balance.tcl),$(foreach session,slow:repair fast:report, \
+  $(call orfs_backend,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN_$(1))/port_balance.tcl \
+    RUN_LOG_NAME_STEM=4_2_balance_$(subst :,_,$(session)) BALANCE_DB=$(RESULTS_$(1))/$(2) \
+    BALANCE_CORNER=$(word 1,$(subst :, ,$(session))) BALANCE_ACTION=$(word 2,$(subst :, ,$(session))) run &&)) true
+
 define backend_stages
 $(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
+	$(call balance_stage,$(1),4_cts.odb)
 	$(call hold_stage,$(1),4_cts.odb,4_2_hold,placement)
 	cp $(RESULTS_$(1))/4_cts.odb $(WORK_$(1))/cts.odb
 	cp $$< $$@
 
-$(eval $(call content_stamp,$(1),grt,$(call stamp,$(1),cts).done,$(call stamp,$(1),cts).done $(wildcard flow/$(DESIGN_$(1))/route_pre.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/fastroute.tcl),))
+$(eval $(call content_stamp,$(1),grt,$(call stamp,$(1),cts).done,$(call stamp,$(1),cts).done $(wildcard flow/$(DESIGN_$(1))/route_pre.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/setup_guard.tcl flow/$(DESIGN_$(1))/fastroute.tcl),))
 $(call stamp,$(1),grt).done: $(call stamp,$(1),grt).sha
 	$(call orfs_backend,$(1)) do-5_1_grt
 	$(call hold_stage,$(1),5_1_grt.odb,5_1_hold,global_routing)
@@ -200,7 +210,7 @@ ECO_SESSIONS := func:core func:edge shift:core shift:edge
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl,))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl,))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \

@@ -96,18 +96,24 @@ mbist  any       any     1            March C- at speed on ``core_clk``
 
 The core clock enters on the west edge and one tree serves ``core_clk``,
 the gated engine clock and ``cfg_clk``. ``cfg_clk`` is left undefined
-while the tree is built, so that its gate is balanced like the engine's,
-and each SRAM clock pin gets a leaf buffer of its own beside the nearest
-register leaf after the tree is built. The tree is judged at each corner
-and mode against the targets below.
+while the tree is built, so that its gate is balanced like the engine's.
+After the tree is built, each SRAM clock pin gets a buffer of its own
+beside the pin, fed from the net of its tree that brings the pin nearest
+the mean arrival of the registers that capture its read data. The port
+registers are then brought to the clock's mean arrival, the late ones by a
+leaf from an earlier branch and the early ones by a delay buffer. The tree
+is judged at each corner and mode against the targets below.
 
 ================================== ============================================
 Item                               Target
 ================================== ============================================
 Register skew                      Within the clock uncertainty where paths
                                    are short, and as small as the tree allows
-Port registers                     Within 44.4 ps (5% of the period) of their
-                                   mean arrival at every corner
+Port registers                     Within 44.4 ps (5% of the period) of the
+                                   clock's mean arrival at its registers, at
+                                   every corner
+Spread within a port group         27 ps on the core clock, 500 ps for scan
+                                   and 1 ns for the TAP
 Partition clock pins               Mean register arrival less the partition's
                                    own insertion delay from its timing view
                                    (180 to 218 ps at SS)
@@ -117,13 +123,22 @@ Wire estimate                      M5
 ================================== ============================================
 
 The port registers are the AXI4-Lite and TAP registers on the west edge,
-the gain registers in the south margin and the partitions' ports, and the
-budgets of the Aoraki-AWB Interface count from their mean arrival. The
-clock nets carry no non-default rule, because the router, once congested,
-took the rule off one net at a time with ten iterations each. The tree's
-leaves are kept short enough for the slew target by the sink clusters'
-size and diameter. ``tck`` has a tree of its own from the west edge to the
-TAP.
+the gain registers in the south margin and the partitions' ports. The
+budgets of the Aoraki-AWB Interface count from the clock's mean arrival,
+which is the mean over every register of the clock and barely moves when
+the port registers do. A port group is the set of registers behind one
+interface (a pixel stream, a pipe's gains, AXI4-Lite, MBIST status, scan,
+the TAP). The SoC sees the spread within a group as extra uncertainty on
+that interface, so on the core clock it is held below the setup
+uncertainty of 27 ps. Scan shifts at 100 MHz and the TAP runs at 50 MHz,
+and their groups are held to 5% of those periods, the same window that
+sign-off allows their port registers around the mean.
+
+The clock nets carry no non-default rule, because the router, once
+congested, took the rule off one net at a time with ten iterations each.
+The tree's leaves are kept short enough for the slew target by the sink
+clusters' size and diameter. ``tck`` has a tree of its own from the west
+edge to the TAP.
 
 3 Pixel stream and frames
 =========================
@@ -653,17 +668,23 @@ stacks do in the partition. The macros' positions are listed below.
 Macro                    Stack      Lower-left (um)      Orientation
 ======================== ========== ==================== ===========
 FFT buffer 0             West       282.906, 148.770     MY
-FFT buffer 2             West       282.906, 106.770     MY
-Bias map                 West       282.906, 64.770      MY
+FFT buffer 2             West       282.906, 105.690     MY
+Bias map                 West       282.906, 62.610      MY
 FFT buffer 1             East       330.804, 174.690     R0
-FFT buffer 3             East       330.804, 132.690     R0
-Filter spectrum          East       330.804, 48.690      R0
+FFT buffer 3             East       330.804, 131.610     R0
+Filter spectrum          East       330.804, 46.530      R0
 ======================== ========== ==================== ===========
 
 The west stack stands 4.32 um east of the partition row, which is the row
 halo of both, so no row is left between them. Its top is 26.0 um below the
 core's north edge, and the east stack is flush with the core's north and
-east edges. The north strip holds no macro west of the column and carries
+east edges. Macros in a stack stand four rows (1.08 um) apart. Where they
+abutted, the lowest pin of the upper macro lay 0.048 um above the lower
+one, closer than the M4 spacing rule. A routing blockage on M2 to M6 runs
+along the east and west edges of each partition, from 0.085 um inside the
+outline, where the partition's own blockage begins, to 0.3 um outside it.
+Horizontal wires cannot cross these edges, so only vertical tracks are
+lost. The north strip holds no macro west of the column and carries
 the wiring between the west column, the partitions' north edges and the
 engine, with the histogram load and the search control placed freely in
 it. The west column holds AXI4-Lite, the TAP and the MBIST control next to
@@ -740,7 +761,10 @@ south margin, and each pipe's output gain registers stand in the south
 margin under the east half of their own partition, next to their pins. The
 AXI4-Lite registers read the gains back along the same margin, so its
 widest cut, between ``u_stats0`` and ``u_stats1``, carries about 132 nets
-against about 280 tracks.
+against about 280 tracks. The nets from each gain register to its port buffer carry the port
+alone. The read-back copy, the register's own hold loop and the next scan
+register take a buffer of their own beside the register, so that hold
+delay for the read-back never lands on the port's path.
 
 10.3 Pins
 ---------

@@ -342,33 +342,34 @@ section "scan chain balance" {
 # Registers reached from an input or reaching an output through logic alone.
 # Clock and static inputs stay out, as do the asynchronous resets of the
 # top, which have no port budget.
-set skew_limit 27.0
-
+# Bars in ps: the setup uncertainty for interfaces on the core clock, and
+# 5% of the period for the test interfaces at 100 MHz (scan) and 50 MHz
+# (TAP).
 if { $design eq "awb_stats" } {
   set port_groups {
-    pixel   {pix_*}
-    config  {cfg_*}
-    readout {hist_*}
-    status  {stat_*}
-    mbist   {bist_*}
-    reset   {rst_n}
-    scan    {scan_in* scan_out*}
+    pixel   {pix_*}              27
+    config  {cfg_*}              27
+    readout {hist_*}             27
+    status  {stat_*}             27
+    mbist   {bist_*}             27
+    reset   {rst_n}              27
+    scan    {scan_in* scan_out*} 500
   }
 } else {
   set port_groups {
-    pixel0  {pix0_*}
-    pixel1  {pix1_*}
-    pixel2  {pix2_*}
-    pixel3  {pix3_*}
-    gain0   {gain0_*}
-    gain1   {gain1_*}
-    gain2   {gain2_*}
-    gain3   {gain3_*}
-    axil    {s_axil_*}
-    phase   {cfg_phase}
-    mbist   {bist_*}
-    tap     {tms tdi tdo}
-    scan    {scan_in* scan_out*}
+    pixel0  {pix0_*}             27
+    pixel1  {pix1_*}             27
+    pixel2  {pix2_*}             27
+    pixel3  {pix3_*}             27
+    gain0   {gain0_*}            27
+    gain1   {gain1_*}            27
+    gain2   {gain2_*}            27
+    gain3   {gain3_*}            27
+    axil    {s_axil_*}           27
+    phase   {cfg_phase}          27
+    mbist   {bist_*}             27
+    tap     {tms tdi tdo}        1000
+    scan    {scan_in* scan_out*} 500
   }
 }
 
@@ -422,7 +423,7 @@ section "clock arrival at port registers" {
   sta::find_timing
   note "$corner corner, [file tail $spef], [file tail $sdc], late arrivals with derates"
 
-  foreach {group patterns} $port_groups {
+  foreach {group patterns skew_limit} $port_groups {
     set inputs {}
     set outputs {}
     foreach port [get_ports $patterns] {

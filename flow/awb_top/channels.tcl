@@ -67,3 +67,35 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 956 "channels: $removed_rows rows and $removed_taps tap cells removed from the middle of 3 channels"
+
+# Routing keep-out along the partitions' east and west edges
+# The partition's abstract blocks M1 to M6 only from 0.085 um inside its
+# outline, and detailed routing left two M6 line ends 0.02 to 0.05 um
+# inside that blockage at the east edge of u_stats3, both shorts at
+# sign-off (runs/awb_top_fourth_pass.rst, section 9). A strip from the
+# blockage's edge to 0.3 um outside the outline is kept free of routing on
+# M2 to M6, from 1 um above the south edge to 1 um below the north edge,
+# whose pins it leaves alone. Horizontal wires never cross these edges,
+# since the partition blocks them, so the strips cost only the vertical
+# tracks beside the edge.
+set keepout_outside [expr { round(0.3 * $dbu) }]
+set keepout_inside  [expr { round(0.085 * $dbu) }]
+set keepout_end     [expr { round(1.0 * $dbu) }]
+set tech [ord::get_db_tech]
+set keepouts 0
+foreach box $partition_boxes {
+  set y0 [expr { [$box yMin] + $keepout_end }]
+  set y1 [expr { [$box yMax] - $keepout_end }]
+  foreach { x0 x1 } [list [expr { [$box xMin] - $keepout_outside }] [expr { [$box xMin] + $keepout_inside }] \
+                          [expr { [$box xMax] - $keepout_inside }] [expr { [$box xMax] + $keepout_outside }]] {
+    foreach layer_name { M2 M3 M4 M5 M6 } {
+      set layer [$tech findLayer $layer_name]
+      if { $layer eq "NULL" } {
+        utl::error FLW 957 "channels: no layer $layer_name"
+      }
+      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+      incr keepouts
+    }
+  }
+}
+utl::info FLW 958 "channels: $keepouts routing keep-outs along the partitions' east and west edges"

@@ -5,6 +5,34 @@
 # SRAMs onto the register tree
 source $::env(FLOW_COMMON)/clock_attach.tcl
 
+# SRAM clock buffers beside their pins
+# clock_attach puts each SRAM's buffer beside the nearest leaf of its tree.
+# The FFT buffers in the east column lie 70 to 120 um from that leaf, and
+# the buffer then drove the whole distance and the pin's 25 fF: they were
+# clocked at 1,001 to 1,028 ps against 489 ps at the butterfly's registers.
+# Beside the pin, the long wire is the parent net's, driven by a tree
+# buffer, and detailed placement below legalizes the buffer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach buffer [$block getInsts] {
+  if { ![string match clkbuf_sram_* [$buffer getName]] } {
+    continue
+  }
+  set pin "NULL"
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin $iterm
+    }
+  }
+  if { $pin eq "NULL" } {
+    utl::error FLW 974 "clock: [$buffer getName] drives no SRAM clock pin"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set master [$buffer getMaster]
+  $buffer setLocation [expr { max([$core xMin], min([$core xMax] - [$master getWidth], round($pin_x))) }] \
+    [expr { max([$core yMin], min([$core yMax] - [$master getHeight], round($pin_y))) }]
+}
+
 
 # Test input trees
 # The SDC holds scan_en and test_mode constant, so the resizer never sees
@@ -21,6 +49,9 @@ set ::clock_tree_built 1
 read_sdc $::env(AWB_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+
+# SRAM clock taps by arrival
+source $::env(AWB_FLOW_DIR)/sram_clock.tcl
 
 # Port hold left to the hold stage
 # With both corners in one session the budgets' reference pin took its slow

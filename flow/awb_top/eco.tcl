@@ -22,8 +22,8 @@
 # in the tree stage, hold between core_clk and cfg_clk and at the ports is
 # cut there, since their clock latencies mix between corners (clock.tcl).
 # ECO_SCOPE = edge then repairs the rest of hold at FF alone, as sign-off
-# times it, and leaves alone the nets into endpoints that the core session
-# found within HOLD_SETUP_GUARD of a setup miss at SS. The parasitics come
+# times it. Both leave alone the nets of a hold path that lack the setup
+# margin at SS for its delay (setup_guard.tcl). The parasitics come
 # from the SPEF alone: with a placement estimate set first, the hold repair
 # stopped with EST-0104 (inconsistent parasitics state).
 #
@@ -99,43 +99,23 @@ set repair_setup [expr { $scope eq "core" && $mode eq "func" && $setup_before < 
 set guard_file [file join $::env(RESULTS_DIR) 5_4_eco_${mode}_guard.txt]
 set block [ord::get_db_block]
 
-# Guard list for the edge session
+# Setup guard
+# The core session writes the setup slack at SS of the nets on near-critical
+# paths, and both sessions hold the nets of each violating hold path that
+# lack the setup margin for its delay (setup_guard.tcl).
+source $::env(AWB_FLOW_DIR)/setup_guard.tcl
 if { $scope eq "core" } {
-  set nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max $::env(HOLD_SETUP_GUARD)] {
-    set net [[[$path_end path] pin] net]
-    if { $net ne "NULL" } {
-      dict set nets [get_full_name $net] 1
-    }
-  }
-  set stream [open $guard_file w]
-  puts $stream [join [dict keys $nets] "\n"]
-  close $stream
-  utl::info FLW 985 "eco: [dict size $nets] nets into endpoints under $::env(HOLD_SETUP_GUARD) ps of setup slack at SS"
+  set count [write_setup_guard $guard_file 400 -corner slow]
+  utl::info FLW 985 "eco: setup slack at SS of $count nets written"
 }
-
 if { $hold_before >= 0 && !$repair_setup } {
   utl::info FLW 996 "eco: $mode $scope has no violation, database left as it is"
   exit
 }
-
-set guarded {}
-if { $scope eq "edge" } {
-  if { ![file readable $guard_file] } {
-    utl::error FLW 984 "eco: no guard list [file tail $guard_file] from the core session"
-  }
-  set stream [open $guard_file]
-  foreach name [split [string trim [read $stream]] "\n"] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" } {
-      $net setDoNotTouch 1
-      lappend guarded $net
-    }
-  }
-  close $stream
-  utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
-}
+set hold_corner [expr { $scope eq "core" ? {-corner fast} : {} }]
+set guarded [hold_setup_guard [read_setup_guard $guard_file] $::env(HOLD_SLACK_MARGIN) \
+  $::env(HOLD_SETUP_GUARD) {*}$hold_corner]
+utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -146,3 +146,6 @@ utl::info FLW 947 [format "gain_region: %d cells, %.0f um2 gathered in %.1f x %.
 
 # Chains are stitched on the final order
 source $::env(FLOW_COMMON)/scan_stitch.tcl
+
+# The gain ports' nets are then kept to the port alone
+source $::env(AWB_FLOW_DIR)/gain_branch.tcl

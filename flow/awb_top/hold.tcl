@@ -16,9 +16,9 @@
 # session with both corners loaded (HOLD_CORNER = both) repairs hold
 # without breaking setup at either corner, with the ports and the
 # crossings cut as in the tree stage. The fast functional session then
-# repairs those at FF alone and leaves alone each net whose setup slack
-# at SS is smaller than three times the hold it lacks at FF, plus
-# HOLD_SETUP_GUARD, since a delay cell is about three times slower at SS.
+# repairs those at FF alone and leaves alone each net of a violating path
+# whose setup slack at SS is smaller than three times the hold it lacks at
+# FF, plus HOLD_SETUP_GUARD (setup_guard.tcl).
 # Shift hold needs no guard, since the resizer buffers only the violating
 # loads, which are SI pins, and their setup is cut outside shift. A report
 # session at SS (HOLD_ACTION = report) writes nothing.
@@ -81,34 +81,10 @@ if { $action eq "report" } {
 
 # Setup guard
 set block [ord::get_db_block]
+source $::env(AWB_FLOW_DIR)/setup_guard.tcl
 set guarded {}
 if { $corner eq "fast" && $mode eq "func" && $action eq "repair" } {
-  if { ![file exists $guard_file] } {
-    utl::error FLW 995 "hold: no setup list [file tail $guard_file] from the slow session"
-  }
-  set setup_slack [dict create]
-  set stream [open $guard_file]
-  foreach line [split [string trim [read $stream]] "\n"] {
-    dict set setup_slack [lindex $line 0] [lindex $line 1]
-  }
-  close $stream
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-                      -slack_max $::env(HOLD_SLACK_MARGIN)] {
-    set net [[[$path_end path] pin] net]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set name [get_full_name $net]
-    set lacking [expr { $::env(HOLD_SLACK_MARGIN) - 1e12 * [$path_end slack] }]
-    if { [dict exists $setup_slack $name]
-         && [dict get $setup_slack $name] < 3.0 * $lacking + $::env(HOLD_SETUP_GUARD) } {
-      set db_net [$block findNet $name]
-      if { $db_net ne "NULL" && ![$db_net isDoNotTouch] } {
-        $db_net setDoNotTouch 1
-        lappend guarded $db_net
-      }
-    }
-  }
+  set guarded [hold_setup_guard [read_setup_guard $guard_file] $::env(HOLD_SLACK_MARGIN) $::env(HOLD_SETUP_GUARD)]
   utl::info FLW 996 "hold: [llength $guarded] nets held for setup at SS"
 }
 
@@ -193,27 +169,10 @@ utl::info FLW 991 [format "hold: %s %s after, setup %.1f ps, hold %.1f ps, %d ce
   [sta::worst_slack -max] [sta::worst_slack -min] \
   [llength [$block getInsts]]]
 
-# Setup slack of every endpoint net at SS, for the fast session
+# Setup slack at SS of the nets on near-critical paths, for the fast session
 if { $corner eq "slow" && $mode eq "func" } {
-  set nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-                      -slack_max 400] {
-    set net [[[$path_end path] pin] net]
-    if { $net eq "NULL" } {
-      continue
-    }
-    set name [get_full_name $net]
-    set slack [expr { 1e12 * [$path_end slack] }]
-    if { ![dict exists $nets $name] || [dict get $nets $name] > $slack } {
-      dict set nets $name $slack
-    }
-  }
-  set stream [open $guard_file w]
-  dict for { name slack } $nets {
-    puts $stream [format "%s %.1f" $name $slack]
-  }
-  close $stream
-  utl::info FLW 998 "hold: setup slack at SS of [dict size $nets] endpoint nets written"
+  set count [write_setup_guard $guard_file 400]
+  utl::info FLW 998 "hold: setup slack at SS of $count nets written"
 }
 
 write_db $::env(HOLD_DB)

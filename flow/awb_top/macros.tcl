@@ -80,10 +80,16 @@ set east_stack [list \
   [macro_instance u_search.u_fft_buf3.u_mem fakeram_256x64] $ram_height \
   [macro_instance u_search.u_filter_ram.u_mem fakeram_256x128] $filter_height]
 
+# Stacked macros stand four rows (1.08 um) apart. Abutted, the lowest
+# pin of the upper macro lay 0.048 um above the lower macro, and detailed
+# routing left an M4 spacing violation at each of the four abutments
+# (runs/awb_top_fourth_pass.rst, section 9). Four rows keep the rows'
+# orientation and the rails' order across the stack.
+set stack_gap [expr { 4 * $row_height }]
 foreach { stack x orientation drop } [list $west_stack $west_x MY $entry_height $east_stack $east_x R0 0.0] {
-  set y [expr { $top_y + $ram_height - $drop }]
+  set y [expr { $top_y + $ram_height - $drop + $stack_gap }]
   foreach { name height } $stack {
-    set y [expr { $y - $height }]
+    set y [expr { $y - $height - $stack_gap }]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     utl::info FLW 956 [format "macros: %s at (%.3f, %.3f) %s" $name $x $y $orientation]
   }

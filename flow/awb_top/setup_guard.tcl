@@ -1,0 +1,82 @@
+# ============================================================================
+# setup_guard.tcl : nets held from hold repair for setup
+# ============================================================================
+
+# The resizer's hold repair walks back from a violating endpoint and puts
+# its delay on the first net it may change. A guard on the endpoint's own
+# net alone moved the delay upstream onto shared nets: a gain register's
+# port path and the MBIST selects of the FFT buffers' write data took hold
+# buffers meant for one load, and setup at SS then missed by 836.5 and
+# 160.4 ps (runs/awb_top_fourth_pass.rst, section 9). The guard therefore
+# covers every net of the worst setup path into each endpoint.
+
+# Setup slack at SS of every net on a setup path under slack_max
+proc write_setup_guard { file slack_max args } {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max {*}$args -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $slack_max] {
+    set slack [expr { 1e12 * [$path_end slack] }]
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if { $net eq "NULL" || $net eq "" } {
+        continue
+      }
+      set name [get_full_name $net]
+      if { ![dict exists $nets $name] || [dict get $nets $name] > $slack } {
+        dict set nets $name $slack
+      }
+    }
+  }
+  set stream [open $file w]
+  dict for { name slack } $nets {
+    puts $stream [format "%s %.1f" $name $slack]
+  }
+  close $stream
+  return [dict size $nets]
+}
+
+proc read_setup_guard { file } {
+  if { ![file readable $file] } {
+    utl::error FLW 975 "setup_guard: no setup list [file tail $file]"
+  }
+  set slack [dict create]
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if { [llength $line] != 2 } {
+      close $stream
+      utl::error FLW 976 "setup_guard: unreadable line in [file tail $file]: $line"
+    }
+    dict set slack [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
+  return $slack
+}
+
+# Hold every signal net of a hold-violating path whose setup slack at SS is
+# under three times the hold that the path lacks plus the guard, since a
+# delay cell is about three times slower at SS than at FF. Returns the nets
+# held here, for release after the repair.
+proc hold_setup_guard { setup_slack margin_ps guard_ps args } {
+  set block [ord::get_db_block]
+  set held {}
+  foreach path_end [find_timing_paths -path_delay min {*}$args -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $margin_ps] {
+    set lacking [expr { $margin_ps - 1e12 * [$path_end slack] }]
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if { $net eq "NULL" || $net eq "" } {
+        continue
+      }
+      set name [get_full_name $net]
+      if { ![dict exists $setup_slack $name] || [dict get $setup_slack $name] >= 3.0 * $lacking + $guard_ps } {
+        continue
+      }
+      set db_net [$block findNet $name]
+      if { $db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL" } {
+        $db_net setDoNotTouch 1
+        lappend held $db_net
+      }
+    }
+  }
+  return $held
+}
