@@ -275,3 +275,41 @@ listed below with its fix and the run that judges it.
 |     |                                |                                      | (AXI4-Lite 80.1 ps, scan 321.5 ps  |
 |     |                                |                                      | at SS).                            |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+5 Fifth pass
+============
+
+The fifth pass worked on the misses that the fourth left open. Each change
+is listed below with the run that judges it (Aoraki-AWB run record of the
+fifth pass). The pass was not signed off.
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 8   | The gain registers' port nets  | The nets up to the port buffer are   | Placement of 55bfde8: worst gain   |
+|     | also carried the read-back,    | held; the other loads hang from a    | output +156.2 ps at SS (section    |
+|     | and its hold delay broke the   | buffer of their own (260 buffers).   | 2). Routed sign-off not yet run.   |
+|     | port (output setup -836.5 ps). |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 9   | Hold repair moved its delay    | Every net of a hold path that lacks  | Run C: setup at SS -195.8 ps       |
+|     | upstream of a guarded endpoint | the setup margin at SS is held, in   | before and after the fast sessions |
+|     | net onto shared nets (finding  | the hold stage and the last-         | after the tree (section 3).        |
+|     | 2 reopened).                   | violation round.                     |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 10  | SRAM clocks hung from a far,   | Each tap is chosen by measured       | Run C: FFT buffers 622 to 647 ps   |
+|     | late leaf: FFT buffers at      | arrival against the mean of the      | against 636 ps, tree-stage hold    |
+|     | 1,001 to 1,082 ps at SS.       | registers that read the SRAM.        | buffers 7,446 to 3,643 (section 5).|
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 11  | Port registers outside 44.4 ps | Late groups moved to an earlier      | Run C: 76.4 to 18.9 ps at SS,      |
+|     | of the clock's mean (finding   | branch, early groups given a delay   | 20.8 ps at FF, 0 of 135 over, on   |
+|     | 4).                            | buffer, after the tree.              | placement parasitics (section 6).  |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 12  | Routing at the stacked macros  | Four rows between stacked macros; a  | Run C: the M4 violations are gone; |
+|     | and the partition edge         | routing blockage along the           | 3 M6 line ends at the blockage's   |
+|     | (finding 7).                   | partitions' edges on M2 to M6.       | edge remain (section 8, open).     |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 13  | Global placement's routability | Placing without it packed the south  | Runs C and D: 29 gcells and        |
+|     | mode reads the partitions'     | margin (run D, 171 gcells); the mode | -363.3 ps at SS against 171 gcells |
+|     | blockage as overflow and keeps | stays on until the margin's capacity | and -784.2 ps (section 7, open).   |
+|     | a random inflation.            | is given back.                       |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+

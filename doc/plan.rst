@@ -710,7 +710,7 @@ Table write and read (139 + 129)                268
 Histogram data of two partitions (2 x 128)      256
 Configuration and status of two partitions      320
 Load bus to the FFT (137 + 46)                  183
-Partition offsets to the search control        52
+Partition offsets to the search control         52
 Engine control, MBIST and reset                 about 100
 Crossing nets at the middle                     about 1,180 (41%)
 =============================================== ==========

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 awb_top: static IR-drop estimate at placement
-==========================================
+=============================================
 
 1. Result
 =========

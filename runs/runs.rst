@@ -61,6 +61,13 @@ global rt., 00a5c53     awb_top    00a5c53  global rt.  -122.5    n/a       +10.
 sign-off, c1579d7       awb_top    c1579d7  sign-off    -836.5    n/a       +8.6    0         6    75,962  awb_top_fourth_pass.rst
 flat timing, c1579d7    both       c1579d7  sign-off    -844.2    -27,624   +8.6    n/a       n/a  75,962  awb_top_fourth_pass.rst
 sign-off, PASS again    awb_stats  c1579d7  sign-off    +4.5      0         +10.4   0         0    6,688   signoff.csv
+place, table read       awb_top    (work)   placement   -425.1    n/a       n/a     n/a       n/a  75,962  awb_top_fifth_pass.rst
+tree, run A             awb_top    (work)   clock tree  -319.3    -23,281   +10.0   n/a       n/a  75,962  awb_top_fifth_pass.rst
+global rt., run A       awb_top    (work)   global rt.  -214.2    n/a       +9.0    6         n/a  75,962  awb_top_fifth_pass.rst
+tree, SRAM taps, run C  awb_top    55bfde8  clock tree  -205.6    -17,095   +10.0   n/a       n/a  75,962  awb_top_fifth_pass.rst
+global rt., run C       awb_top    55bfde8  global rt.  -363.3    n/a       -8.8    29        n/a  75,962  awb_top_fifth_pass.rst
+place, no routab., D    awb_top    (work)   placement   +0.2      0         n/a     n/a       n/a  75,962  awb_top_fifth_pass.rst
+global rt., run D       awb_top    (work)   global rt.  -784.2    n/a       -146.7  171       n/a  75,962  awb_top_fifth_pass.rst
 reset X simulation      both       d6bdbab  synthesis   n/a       n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a       n/a       n/a     n/a       n/a  n/a     scan.rst

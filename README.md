@@ -35,6 +35,16 @@ sign-off run gives `SIGNOFF OPEN` with 25 checks passing, hold met in every
 mode and corner, and four classes open: setup, clocks, electrical and
 routing.
 
+A fifth pass (`runs/awb_top_fifth_pass.rst`, flow files of 55bfde8) keeps
+the gain registers' port nets to the port, guards whole hold paths for
+setup, taps the SRAM clocks by their arrival and balances the port
+registers after the tree (76.4 to 18.9 ps at SS and 20.8 ps at FF, 0 of 135
+over, on placement parasitics). Its layout is not signed off: the global
+route read -363.3 ps at SS with 29 gcells of overflow, and detailed
+routing kept three M6 violations at the new routing blockage along the
+partitions' edges. The figures in the table below remain those of the
+fourth pass, the best signed-off layout.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | `signoff run signoff/awb_stats.toml --record` at c1579d7 |
@@ -82,7 +92,10 @@ of the fourth-pass record: setup at SS and the output setup of the gain
 registers (their port nets also carry the AXI4-Lite read-back), the
 port-register skew and one clock pin's slew, pin slew, six routing
 violations at the stacked macros' abutments and the edge of `u_stats3`,
-flat setup, and the level checks' port-register spreads. The TAP and MBIST
+flat setup, and the level checks' port-register spreads of gain1,
+AXI4-Lite and MBIST (the scan and TAP groups pass the bars derived for
+them in the specification, section 2.1). The fifth pass's next fixes are
+in section 9 of its record. The TAP and MBIST
 simulations ran without SDF delays (`runs/netlist_sim.rst`). The
 integration notes give the ee172f2 layout's insertion delays and view
 comparison, which the figures of a signed-off layout must replace. No
