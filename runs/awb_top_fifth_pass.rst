@@ -186,7 +186,10 @@ with the four-row gap. The M6 shorts at the partition's edge have moved
 to the blockage's outer edge, 0.3 um east of ``u_stats2`` and
 ``u_stats3``, whose x is not on the M6 line-end grid; the blockage's
 edges must be put on the grid. The router kept iterating over those
-three markers, more than 65 minutes against 37 in the fourth pass.
+three markers, and by its 58th iteration each took more than five
+minutes. It was stopped there, 106 minutes in, against 37 minutes for the
+whole detailed route of the fourth pass, so run C has no routed database,
+last-violation round or sign-off.
 
 9. Next fixes
 =============
@@ -199,8 +202,15 @@ three markers, more than 65 minutes against 37 in the fourth pass.
   inflation is noise here.
 - The engine clock's own tree: in run C the complex multiplier's product
   register was clocked at 464 ps and the butterfly register that feeds it
-  at 660 ps at SS, over leaves of up to 114 ps. The tree is built with
-  the tool's default sink clusters; their size and diameter belong in
-  ``CTS_ARGS``.
+  at 660 ps at SS, over leaves of up to 114 ps. The tree builder chose
+  sink clusters of 20 sinks and 50 um on ``clk_regs`` and 30 and 50 um on
+  the engine clock. A trial tree on run C's placement with
+  ``-sink_clustering_size 12 -sink_clustering_max_diameter 25`` built
+  fewer leaf buffers (169 and 130 against 276 and 214), read -281.7 ps at
+  SS after the tree's repair (413 endpoints) against -205.6 ps, and took
+  4,043 hold buffers against 3,643, so it was not kept. The skew between
+  the butterfly's and the multiplier's registers needs its own fix.
+- Bound detailed routing's iterations, as the last-violation round does,
+  so that a few markers that it cannot clear do not hold the build.
 - The AXI4-Lite table read (section 4) remains the worst placed path.
-- Run C's last-violation round and sign-off are not in this record.
+- Route, round and sign-off of the fifth pass's layout remain to be run.

@@ -68,6 +68,8 @@ tree, SRAM taps, run C  awb_top    55bfde8  clock tree  -205.6    -17,095   +10.
 global rt., run C       awb_top    55bfde8  global rt.  -363.3    n/a       -8.8    29        n/a  75,962  awb_top_fifth_pass.rst
 place, no routab., D    awb_top    (work)   placement   +0.2      0         n/a     n/a       n/a  75,962  awb_top_fifth_pass.rst
 global rt., run D       awb_top    (work)   global rt.  -784.2    n/a       -146.7  171       n/a  75,962  awb_top_fifth_pass.rst
+tree, clusters 12/25    awb_top    (work)   clock tree  -281.7    -18,851   +10.0   n/a       n/a  75,962  awb_top_fifth_pass.rst
+detail rt., run C       awb_top    55bfde8  detail rt.  n/a       n/a       n/a     29        3    75,962  awb_top_fifth_pass.rst
 reset X simulation      both       d6bdbab  synthesis   n/a       n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a       n/a       n/a     n/a       n/a  n/a     scan.rst

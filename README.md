@@ -42,7 +42,8 @@ registers after the tree (76.4 to 18.9 ps at SS and 20.8 ps at FF, 0 of 135
 over, on placement parasitics). Its layout is not signed off: the global
 route read -363.3 ps at SS with 29 gcells of overflow, and detailed
 routing kept three M6 violations at the new routing blockage along the
-partitions' edges. The figures in the table below remain those of the
+partitions' edges and was stopped at its 58th iteration, so it has no
+routed database or sign-off run. The figures in the table below remain those of the
 fourth pass, the best signed-off layout.
 
 | Target | Specification | Measured | Run |
