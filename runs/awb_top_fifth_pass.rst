@@ -210,7 +210,9 @@ last-violation round or sign-off.
   SS after the tree's repair (413 endpoints) against -205.6 ps, and took
   4,043 hold buffers against 3,643, so it was not kept. The skew between
   the butterfly's and the multiplier's registers needs its own fix.
-- Bound detailed routing's iterations, as the last-violation round does,
-  so that a few markers that it cannot clear do not hold the build.
+- Detailed routing of the top now stops after 40 iterations
+  (``DETAILED_ROUTE_END_ITERATION``), as the last-violation round's does
+  after 12, so that a few markers that it cannot clear do not hold the
+  build. No run has used the bound yet.
 - The AXI4-Lite table read (section 4) remains the worst placed path.
 - Route, round and sign-off of the fifth pass's layout remain to be run.

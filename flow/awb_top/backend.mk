@@ -56,6 +56,15 @@ export HOLD_SETUP_MOVES = 800
 export PRE_GLOBAL_ROUTE_TCL = $(AWB_FLOW_DIR)/route_pre.tcl
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Detailed routing stops after 40 iterations. The fourth pass kept 6
+# markers from its 6th iteration to its last, and the fifth pass's run C
+# kept 3 from its 40th on while each iteration grew past five minutes
+# (runs/awb_top_fifth_pass.rst, section 8).
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 # The partition's own GDS is merged in, from the build beside its views.
