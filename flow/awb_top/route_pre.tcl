@@ -35,3 +35,105 @@ if { [info commands awb_estimate_parasitics] eq "" } {
     }
   }
 }
+
+# Partition edge keep-outs on the gcell grid
+# The floorplan's routing keep-outs along the partitions' east and west
+# edges (channels.tcl) end 0.3 um outside the outline, inside a gcell. The
+# global router then put M7-to-M6 vias in the free part of that gcell, and
+# detailed routing left M6 line ends at the keep-out's edge (two spacing
+# violations and one short in the fifth pass's run C, from its 40th
+# iteration on; runs/awb_top_fifth_pass.rst, section 8). Each keep-out's
+# outer edge is moved out to the next gcell boundary, so that the gcells
+# that the global router offers on M2 to M6 beside a partition are wholly
+# free. The global router's gcell on this level is 0.57 um from the die
+# origin; the global route below stops if the grid it builds differs.
+set awb_gcell_dbu [expr { round(0.57 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+proc awb_align_keepouts { gcell } {
+  set block [ord::get_db_block]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "awb_stats" } {
+      set box [$inst getBBox]
+      lappend edges west [$box xMin] east [$box xMax]
+    }
+  }
+  if { [llength $edges] != 16 } {
+    utl::error FLW 903 "route_pre: [expr { [llength $edges] / 4 }] partitions found, expected 4"
+  }
+  set moved 0
+  set aligned 0
+  set keepouts {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if { $layer eq "NULL" || [$layer getName] ni { M2 M3 M4 M5 M6 } } {
+      continue
+    }
+    foreach { side edge } $edges {
+      if { [$box xMin] >= $edge || [$box xMax] <= $edge } {
+        continue
+      }
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if { $side eq "west" } {
+        set x0 [expr { ($x0 / $gcell) * $gcell }]
+      } else {
+        set x1 [expr { (($x1 + $gcell - 1) / $gcell) * $gcell }]
+      }
+      if { $x0 != [$box xMin] || $x1 != [$box xMax] } {
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr moved
+      } else {
+        incr aligned
+      }
+      if { [$layer getName] eq "M2" } {
+        lappend keepouts [list $x0 $y0 $x1 $y1]
+      }
+      break
+    }
+  }
+  if { $moved + $aligned != 40 } {
+    utl::error FLW 904 "route_pre: [expr { $moved + $aligned }] partition edge keep-outs found, expected 40"
+  }
+  # No cell may sit under a keep-out, since its pins would lose M2
+  set covered 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set ibox [$inst getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if { [$ibox xMax] > $x0 && [$ibox xMin] < $x1 && [$ibox yMax] > $y0 && [$ibox yMin] < $y1 } {
+        incr covered
+      }
+    }
+  }
+  if { $covered > 0 } {
+    utl::error FLW 905 "route_pre: $covered cells under the partition edge keep-outs"
+  }
+  utl::info FLW 906 "route_pre: $moved partition edge keep-outs moved out to the gcell grid, $aligned already on it"
+}
+awb_align_keepouts $awb_gcell_dbu
+
+proc awb_check_gcell_grid { gcell } {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if { $grid eq "NULL" } {
+    utl::error FLW 907 "route_pre: the global route stored no gcell grid"
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  if { [lindex $xs 0] != 0 || [lindex $ys 0] != 0 || [lindex $xs 1] != $gcell || [lindex $ys 1] != $gcell } {
+    utl::error FLW 907 "route_pre: gcell grid starts [lrange $xs 0 1] / [lrange $ys 0 1], the keep-outs were aligned to $gcell"
+  }
+}
+if { [info commands awb_global_route_grid] eq "" } {
+  rename global_route awb_global_route_grid
+  proc global_route { args } {
+    uplevel 1 [list awb_global_route_grid {*}$args]
+    awb_check_gcell_grid $::awb_gcell_dbu
+  }
+}
