@@ -47,7 +47,7 @@ if { [info commands awb_estimate_parasitics] eq "" } {
 # that the global router offers on M2 to M6 beside a partition are wholly
 # free. The global router's gcell on this level is 0.57 um from the die
 # origin; the global route below stops if the grid it builds differs.
-set awb_gcell_dbu [expr { round(0.57 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+set ::awb_gcell_dbu [expr { round(0.57 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 proc awb_align_keepouts { gcell } {
   set block [ord::get_db_block]
   set edges {}
@@ -117,7 +117,7 @@ proc awb_align_keepouts { gcell } {
   }
   utl::info FLW 906 "route_pre: $moved partition edge keep-outs moved out to the gcell grid, $aligned already on it"
 }
-awb_align_keepouts $awb_gcell_dbu
+awb_align_keepouts $::awb_gcell_dbu
 
 proc awb_check_gcell_grid { gcell } {
   set grid [[ord::get_db_block] getGCellGrid]
