@@ -51,6 +51,16 @@ foreach corner $corners {
 }
 read_db $::env(ECO_DB)
 
+# The project's dont-use list (Makefile, DONT_USE_PNR) binds this session's
+# repairs as it binds the flow's own stages. Without it the resizer took
+# the kit's HB4xp67 as its hold buffer (115 to 197 ps a cell at SS, five of
+# them on one gain-unit path of the fifth pass's run C at global route)
+# and fractional-drive cells such as NOR2x1p5 (runs/awb_top_sixth_pass.rst).
+if { ![info exists ::env(DONT_USE_CELLS)] || [string trim $::env(DONT_USE_CELLS)] eq "" } {
+  utl::error FLW 908 "[file tail [info script]]: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
@@ -112,10 +122,6 @@ if { $hold_before >= 0 && !$repair_setup } {
   utl::info FLW 996 "eco: $mode $scope has no violation, database left as it is"
   exit
 }
-set hold_corner [expr { $scope eq "core" ? {-corner fast} : {} }]
-set guarded [hold_setup_guard [read_setup_guard $guard_file] $::env(HOLD_SLACK_MARGIN) \
-  $::env(HOLD_SETUP_GUARD) {*}$hold_corner]
-utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -177,9 +183,18 @@ global_route -start_incremental
 # stopped the repair with RSZ-0074 (no tree from the global routes for a
 # routed net) after 1,100 moves; sizing, threshold-voltage swaps, pin swaps
 # and cloning remain (runs/awb_top_third_pass.rst, section 6).
+# Pin swaps are left out as well: the resizer's pin swap disconnected a
+# pin of a held net and stopped the session (ODB-0372, run E of the sixth
+# pass), since the gain ports' nets stay held (gain_branch.tcl).
 if { $repair_setup } {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_pin_swap -verbose
 }
+# The guard holds nets for the hold repair alone, after the setup repair,
+# which must be free to size the cells on them.
+set hold_corner [expr { $scope eq "core" ? {-corner fast} : {} }]
+set guarded [hold_setup_guard [read_setup_guard $guard_file] $::env(HOLD_SLACK_MARGIN) \
+  $::env(HOLD_SETUP_GUARD) {*}$hold_corner]
+utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
 if { [sta::worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 }
