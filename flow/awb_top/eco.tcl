@@ -195,6 +195,19 @@ set hold_corner [expr { $scope eq "core" ? {-corner fast} : {} }]
 set guarded [hold_setup_guard [read_setup_guard $guard_file] $::env(HOLD_SLACK_MARGIN) \
   $::env(HOLD_SETUP_GUARD) {*}$hold_corner]
 utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
+# The hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67),
+# which the dont-use list bars with every fractional-drive cell. With the
+# list alone the round's first session inserted BUFx2 cells one at a time
+# on 875 endpoints and had not converged after 70 minutes (900 iterations,
+# hold at FF -67.5 ps; run E, runs/awb_top_sixth_pass.rst, section 5).
+# With both corners loaded in the core session the resizer still refuses
+# a buffer that would break setup at SS, and the guard holds the nets of
+# paths without the margin.
+set hold_buffers [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+if { [llength $hold_buffers] == 0 } {
+  utl::error FLW 913 "eco: no hold buffer cell HB*xp67 in the libraries"
+}
+unset_dont_use $hold_buffers
 if { [sta::worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 }
