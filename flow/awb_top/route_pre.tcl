@@ -90,7 +90,7 @@ proc awb_align_keepouts { gcell } {
         incr aligned
       }
       if { [$layer getName] eq "M2" } {
-        lappend keepouts [list $x0 $y0 $x1 $y1]
+        lappend keepouts [list $x0 $y0 $x1 $y1 $side $edge]
       }
       break
     }
@@ -116,6 +116,42 @@ proc awb_align_keepouts { gcell } {
     utl::error FLW 905 "route_pre: $covered cells under the partition edge keep-outs"
   }
   utl::info FLW 906 "route_pre: $moved partition edge keep-outs moved out to the gcell grid, $aligned already on it"
+
+  # V6 under the keep-outs
+  # On the gcell grid, run E's detailed route still left one M6 short: an
+  # M7 wire in the keep-out's strip, where M7 is free, came down to M6 on
+  # the M7 track 0.038 um inside the keep-out's edge, and the via's M6 pad
+  # lay in the keep-out (runs/awb_top_sixth_pass.rst, section 4). The
+  # fourth pass's two shorts inside the partition's own M6 blockage had the
+  # same form. V6 is blocked over each strip, from 1 um inside the outline
+  # to the keep-out's outer edge, where no via from M7 to M6 has a use.
+  set cut [[ord::get_db_tech] findLayer V6]
+  if { $cut eq "NULL" } {
+    utl::error FLW 909 "route_pre: no layer V6"
+  }
+  set inside [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+  set existing 0
+  foreach obstruction [$block getObstructions] {
+    if { [[$obstruction getBBox] getTechLayer] eq $cut } {
+      incr existing
+    }
+  }
+  if { $existing == 0 } {
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1 side edge
+      if { $side eq "west" } {
+        set x1 [expr { $edge + $inside }]
+      } else {
+        set x0 [expr { $edge - $inside }]
+      }
+      odb::dbObstruction_create $block $cut $x0 $y0 $x1 $y1
+    }
+    set existing [llength $keepouts]
+  }
+  if { $existing != 8 } {
+    utl::error FLW 909 "route_pre: $existing V6 blockages beside the partitions, expected 8"
+  }
+  utl::info FLW 912 "route_pre: V6 blocked under the 8 partition edge keep-outs"
 }
 awb_align_keepouts $::awb_gcell_dbu
 
