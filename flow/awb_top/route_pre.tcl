@@ -125,9 +125,14 @@ proc awb_align_keepouts { gcell } {
   # fourth pass's two shorts inside the partition's own M6 blockage had the
   # same form. V6 is blocked over each strip, from 1 um inside the outline
   # to the keep-out's outer edge, where no via from M7 to M6 has a use.
+  # With V6 alone, run E2 kept the same via (the global router still put
+  # the layer change from M7 to M6 in the keep-out's gcell, where M7 was
+  # free); M7 is now blocked over the keep-out as well, and run E3 routed
+  # with no violation (section 8).
   set cut [[ord::get_db_tech] findLayer V6]
-  if { $cut eq "NULL" } {
-    utl::error FLW 909 "route_pre: no layer V6"
+  set top [[ord::get_db_tech] findLayer M7]
+  if { $cut eq "NULL" || $top eq "NULL" } {
+    utl::error FLW 909 "route_pre: no layer V6 or M7"
   }
   set inside [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
   set existing 0
@@ -145,13 +150,17 @@ proc awb_align_keepouts { gcell } {
         set x0 [expr { $edge - $inside }]
       }
       odb::dbObstruction_create $block $cut $x0 $y0 $x1 $y1
+      # M7 over the keep-out itself, so that the global router offers no
+      # M7 in the gcells where M6 is blocked and puts no via there
+      lassign $keepout x0 y0 x1 y1
+      odb::dbObstruction_create $block $top $x0 $y0 $x1 $y1
     }
     set existing [llength $keepouts]
   }
   if { $existing != 8 } {
     utl::error FLW 909 "route_pre: $existing V6 blockages beside the partitions, expected 8"
   }
-  utl::info FLW 912 "route_pre: V6 blocked under the 8 partition edge keep-outs"
+  utl::info FLW 912 "route_pre: V6 and M7 blocked over the 8 partition edge keep-outs"
 }
 awb_align_keepouts $::awb_gcell_dbu
 
