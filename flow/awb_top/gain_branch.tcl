@@ -44,6 +44,7 @@ set ports 0
 set free_ports {}
 set tied 0
 set branches 0
+set branch_buffers {}
 set held 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -121,7 +122,7 @@ foreach bterm [$block getBTerms] {
       lassign [[[net_driver $chain_net] getInst] getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      $buffer setDoNotTouch 1
+      lappend branch_buffers $buffer
       incr branches
     }
     $chain_net setDoNotTouch 1
@@ -130,6 +131,24 @@ foreach bterm [$block getBTerms] {
 }
 if { $held == 0 } {
   utl::error FLW 943 "gain_branch: no gain port held"
+}
+# Supplies before the hold
+# global_connect skips an instance that is held (ODB-0383), so the branch
+# buffers are tied to the supplies first. Held from their creation, all
+# 520 of their supply pins stayed on no net in the sixth pass's run E2, and
+# sign-off's grid check failed (runs/awb_top_sixth_pass.rst, section 9).
+global_connect
+set unsupplied 0
+foreach buffer $branch_buffers {
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr unsupplied
+    }
+  }
+  $buffer setDoNotTouch 1
+}
+if { $unsupplied > 0 } {
+  utl::error FLW 939 "gain_branch: $unsupplied supply pins of branch buffers on no net"
 }
 if { [llength $free_ports] > 0 } {
   utl::info FLW 945 "gain_branch: [llength $free_ports] ports without a register within four cells: [lsort $free_ports]"
