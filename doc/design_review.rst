@@ -313,3 +313,43 @@ fifth pass). The pass was not signed off.
 |     | blockage as overflow and keeps | stays on until the margin's capacity | and -784.2 ps (section 7, open).   |
 |     | a random inflation.            | is given back.                       |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+6 Sixth pass
+============
+
+The sixth pass routed the fifth pass's layout and worked on what the
+route showed. Each change is listed below with the run that judges it
+(Aoraki-AWB run record of the sixth pass).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 14  | The keep-outs beside the       | Outer edges moved to the gcell grid; | Run E: 1 marker from the 7th       |
+|     | partitions ended inside a      | V6 blocked under the strips; M7      | iteration (was 3); run E2 with V6: |
+|     | gcell, so the global router    | blocked over them (section 4 and     | 2 markers, the same via; run E3    |
+|     | put M7-to-M6 vias beside them  | 8).                                  | with M7: see section 8 (open until |
+|     | and detailed routing left M6   |                                      | signed off).                       |
+|     | markers at their edge.         |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 15  | The hold stage and the         | Both scripts apply the list; the     | Run F: -185.8 against -195.8 ps    |
+|     | last-violation round ignored   | round's hold repair may use the      | after the tree, hold at FF +6.5    |
+|     | the dont-use list (2,253       | kit's hold buffers (section 3 and    | against -3.6 ps at global route,   |
+|     | HB4xp67 in run C).             | 5).                                  | but -607.6 against -517.4 ps at SS |
+|     |                                |                                      | after routing: the hold stage's    |
+|     |                                |                                      | part was not kept (open).          |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 16  | The round's setup repair       | The guard holds nets after the setup | Runs E2 and F2: the round's first  |
+|     | stopped on a held net          | repair; no pin swaps.                | session ran through (section 5).   |
+|     | (ODB-0372).                    |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 17  | The gain unit's registers are  | A balance of the unit's leaves after | Trial on run E's tree: no earlier  |
+|     | clocked 153 ps apart at SS and | the tree was tried and dropped; the  | branch within 40 um of the late    |
+|     | up to 143 ps at FF between     | unit needs a tree of its own.        | leaves (section 7). Open.          |
+|     | launch and capture, and its    |                                      |                                    |
+|     | paths carry the hold buffers   |                                      |                                    |
+|     | that break setup.              |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 18  | Detailed routing took hold at  | The round repairs it (section 5).    | Open: see section 9.               |
+|     | FF from -3.6 ps on the global  |                                      |                                    |
+|     | routes to -122.4 ps.           |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+

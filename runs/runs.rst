@@ -73,6 +73,15 @@ detail rt., run C       awb_top    55bfde8  detail rt.  n/a       n/a       n/a 
 reset X simulation      both       d6bdbab  synthesis   n/a       n/a       n/a     n/a       n/a  n/a     reset_xsim.rst
 function checks         both       b1fca17  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 scan shift              both       670b00b  placement   n/a       n/a       n/a     n/a       n/a  n/a     scan.rst
+global rt., run E       awb_top    b40dc1c  global rt.  -448.0    n/a       -3.6    30        n/a  75,962  awb_top_sixth_pass.rst
+detail rt., run E       awb_top    b40dc1c  detail rt.  -517.4    n/a       -122.4  30        1    75,962  awb_top_sixth_pass.rst
+global rt., run F       awb_top    (work)   global rt.  -488.0    n/a       +6.5    59        n/a  75,962  awb_top_sixth_pass.rst
+detail rt., run E2      awb_top    437fee0  detail rt.  -517.4    n/a       -122.4  30        2    75,962  awb_top_sixth_pass.rst
+detail rt., run F2      awb_top    (work)   detail rt.  -607.6    n/a       -153.3  59        2    75,962  awb_top_sixth_pass.rst
+global rt., run E3      awb_top    6f619ca  global rt.  -235.1    n/a       -0.6    32        n/a  75,962  awb_top_sixth_pass.rst
+detail rt., run E3      awb_top    6f619ca  detail rt.  -430.3    n/a       -75.8   32        0    75,962  awb_top_sixth_pass.rst
+routed, E2, no round    awb_top    437fee0  sign-off    -473.1    n/a       -122.4  30        2    75,962  awb_top_sixth_pass.rst
+routed, E3, no round    awb_top    6f619ca  sign-off    -322.7    n/a       -136.9  32        0    75,962  awb_top_sixth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -1,0 +1,327 @@
+===================================================================
+awb_top: sixth pass, keep-outs on the gcell grid and dont-use cells
+===================================================================
+
+1. Starting point
+=================
+
+The fifth pass (``runs/awb_top_fifth_pass.rst``) ended without a routed
+database: its run C kept three M6 markers at the partition edge keep-outs
+from its 40th detailed-routing iteration and was stopped at the 58th. The
+signed-off figures of the top were still those of the fourth pass
+(c1579d7). This pass keeps the floorplan, the placement and the tree of
+run C, which rebuild the same from the committed files (the tree stage of
+run E below repeated run C's figures to the tenth of a picosecond:
+-217.2 ps before the hold stage, 385, 112 and 530 hold buffers in its
+sessions, -195.8 ps at its end), and changes two things:
+
+- The keep-outs' outer edges are moved out to the global router's gcell
+  grid before global routing (section 2), in run E.
+- The hold stage and the last-violation round apply the project's
+  dont-use list (section 3), in run F.
+
+Every figure below is from ``make`` in the build folder, run E with eight
+threads and run F with seven (side by side on 15 cores), or from a probe on
+one of their databases, named with it.
+
+2. Keep-outs on the gcell grid
+==============================
+
+The three markers of run C were two M6 spacing violations and one M6
+short against the keep-out's outer edge, 0.3 um east of ``u_stats2`` and
+``u_stats3``. The global route guides of the three nets (probe on run C's
+``grt.odb``) show the cause: each net came down from M7 to M6 in the gcell
+column that the keep-out's edge cuts (x = 278.73 to 279.30 um beside
+``u_stats3``, whose east edge is at 278.568 um and its keep-out's at
+278.868 um). The global router counts that gcell's M6 as available, so the
+via had to land in the 0.43 um left free of the keep-out, where the M7
+tracks at 278.864 and 278.928 um put the via's M6 enclosure into the
+keep-out (the short) or 0.033 um from it; beside ``u_stats2`` the gap was
+0.065 um. The router's check reads the keep-out as metal and reports both
+gaps as spacing violations; which rule of the kit's M6 sets the spacing
+was not looked up.
+
+``route_pre.tcl`` now moves each keep-out's outer edge out to the next
+gcell boundary before the global route (0.57 um from the die origin; 40
+keep-outs, from 0.3 um to between 0.3 and 0.87 um outside the outline),
+so that every gcell that the router offers on M2 to M6 beside a partition
+is wholly free. It stops if a cell lies under a moved keep-out, and the
+global route stops if the grid it builds is not the one the keep-outs
+were aligned to. Both checks were seen to fail on a bad input (probe on
+run C's ``grt.odb``)::
+
+   [ERROR FLW-0907] route_pre: gcell grid starts 0 570 / 0 570, the keep-outs were aligned to 600
+   [ERROR FLW-0905] route_pre: 571 cells under the partition edge keep-outs
+
+The first run of the stage stopped after the global route, since the flow
+sources the file inside a procedure and the grid check found no global
+gcell size; the size is now a global variable.
+
+3. Dont-use cells in the repair sessions
+========================================
+
+A probe on run C's ``grt.odb`` with sign-off's functional constraints at
+SS and propagated clocks read the gain unit's paths worst: from
+``u_search.u_gain_calc.sum[9]`` to ``reference[8]``, -355.6 ps, with 2,107
+ps of arrival against a launch clock of 780 ps, of which about 900 ps were
+eight hold buffers (five HB4xp67 of 115 to 197 ps each and three BUFx2 of
+30 to 40 ps). The capture clock on that path arrived 95 ps after the
+launch clock.
+
+The tree stage's own repair (the flow's ``cts.tcl``) reads the project's
+dont-use list and inserted BUFx2 cells. The hold stage's sessions
+(``hold.tcl``) and the last-violation round (``eco.tcl``) read the
+libraries and the database themselves and never applied the list, so
+their repairs took HB4xp67, the kit's hold buffer, and fractional-drive
+cells that the list bars (``*xp*``, ``*x1p*``). Counted by a probe:
+
+==========================  =======  ========  =========  ========  =====
+Database                    HB4xp67  HB1xp67   NAND2x1p5  NOR2x1p5  ICGx1
+==========================  =======  ========  =========  ========  =====
+fourth pass, ``final.odb``  1,424    0         13         4         2
+run C, ``grt.odb``          2,253    25        40         5         2
+==========================  =======  ========  =========  ========  =====
+
+(The two ICGx1 are the clock gates that the RTL instantiates.) Both
+scripts now apply the list after reading the database, and stop if it is
+not set. Run F is run E with this change, from the tree stage on.
+
+4. Run E: global and detailed route
+===================================
+
+Run E is run C with the keep-outs on the gcell grid (b40dc1c and
+e58079f's fix of its variable), from the tree stage on. The global route
+left 30 gcells of overflow (M2 9, M4 7, M6 14) and 782,376 um of wire,
+against 29 gcells and 780,510 um in run C. Setup at SS on the global
+routes and hold after each of the stage's sessions:
+
+=========================  ==============  ==============  ===========
+Session (global route)     SS setup, ps    hold, ps        buffers
+=========================  ==============  ==============  ===========
+slow functional, before    -546.4          -93.5 (SS)
+slow functional, after     -352.3          +10.5 (SS)      144 hold
+both corners               (-467.7)        +4.7            598 hold
+fast functional            (-38.2 at FF)   -3.6 (FF)       242 hold, 9 nets held
+report at SS, end          -448.0          +13.8 (SS)
+=========================  ==============  ==============  ===========
+
+The both-corners session reads SS setup with the cfg_clk latency mixed
+(hold.tcl), so its figure is not the sign-off figure; the stage lost 95.7
+ps of SS setup between the slow session and its end. A probe on the
+stage's ``grt.odb`` (functional constraints, SS, propagated clocks) read
+the gain unit's paths worst among the core's: ``product`` to
+``mantissa`` -448.0 ps with four hold buffers on the path, ``weight`` to
+``remainder`` -361.5 ps with four, ``remainder`` to ``remainder`` -297.1 ps
+with five; then the AXI4-Lite table read (``u_search.tbl_ack`` to
+``s_axil_rdata``, -352.3 ps, no hold buffer).
+
+Detailed routing (``DETAILED_ROUTE_END_ITERATION`` = 40) went from 17,721
+violations after its first iteration to 15 after its 6th and to 1 from its
+7th to its 40th, in 20 minutes with eight threads, and left 703,293 um of
+wire. The one marker is an M6 short at the new edge of the keep-out west
+of ``u_stats2``::
+
+   Short  obstruction ... net:net14238  (178.4100, 135.1680) - (178.4750, 135.2000) on Layer M6
+
+The keep-out's edge is at 178.410 um; the M7 track at 178.448 um, inside
+it, carries a via down to M6 whose pad ends at 178.475 um and whose wire
+runs west across the edge. M7 is free over the strip, so the router can
+put an M7 wire there and drop to M6 with the pad inside the M6 keep-out.
+``route_pre.tcl`` now also blocks V6 over each strip, from 1 um inside the
+outline to the keep-out's outer edge (eight blockages), where a via from
+M7 to M6 has no use. The check that eight V6 blockages stand was seen to
+fail on a bad input (a probe with one V6 blockage placed beforehand)::
+
+   [ERROR FLW-0909] route_pre: 1 V6 blockages beside the partitions, expected 8
+
+5. Run E: last-violation round
+==============================
+
+The round's first session stopped in the setup repair::
+
+   [ERROR ODB-0372] Attempt to disconnect iterm _49041_/A1 of dont_touch net _22201_
+
+The setup guard held 905 nets before the setup repair, which only the
+hold repair needs, and the resizer's pin swap does not respect a held
+net. ``eco.tcl`` now holds the guard's nets after the setup repair, runs
+the setup repair without pin swaps (the gain ports' nets stay held), and
+applies the dont-use list (section 3).
+
+The session was started again with these changes (fc5b6f0). Before the
+round, run E's routed database read -517.4 ps setup and -75.4 ps hold at
+SS, -94.2 ps setup and -122.4 ps hold at FF, on the round's own
+extraction: routing took hold at FF from -3.6 ps on the global routes to
+-122.4 ps, over 875 endpoints. The setup repair ran; the hold repair,
+limited by the list to BUFx2 and larger buffers, worked one endpoint at a
+time, slowed from 14 to 2 iterations a minute, and after 65 minutes and
+900 iterations stood at -67.5 ps (TNS -3,571 ps) at FF, the worst
+endpoints in the gain unit (``sum[23]``, ``peak[8]``,
+``difference[13]``). It was stopped. The round's hold repair may now use
+the kit's hold buffers HB1xp67 to HB4xp67 (``eco.tcl``, 9f065d1): in the
+core session both corners are loaded, so the resizer still refuses a
+buffer that would break setup at SS, and the guard holds the nets of
+paths without the margin. Runs E2 and F2 (section 8) use it.
+
+6. Run F: dont-use cells in the hold stage
+==========================================
+
+Run F is run E with the dont-use list applied in the hold stage's
+sessions, from the tree stage on. At the end of the tree stage setup at SS
+read -185.8 ps against -195.8 ps in run E, with more and smaller hold
+buffers (719, 126 and 1,750 in the slow, both-corners and fast sessions
+against 385, 112 and 530), and hold at FF -9.3 ps in both. At global
+route:
+
+=========================  ==============  ==============  ===========
+Session (global route)     SS setup, ps    hold, ps        buffers
+=========================  ==============  ==============  ===========
+slow functional, before    -397.3          -104.4 (SS)
+slow functional, after     -484.3          +10.1 (SS)      251 hold
+both corners               (-604.1)        +9.1            15 hold
+fast functional            (-175.6 at FF)  +6.5 (FF)       533 hold, 26 nets held
+report at SS, end          -488.0          +13.2 (SS)
+=========================  ==============  ==============  ===========
+
+The global route left 59 gcells of overflow and 793,253 um of wire. The
+global routes of F's placement, identical to E's, started 149.1 ps better
+at SS, and the setup repair with the incremental route that follows it
+ended 132.0 ps worse: the repair's own estimate read -497.6 ps before the
+incremental route. The list closes hold at FF at global route (+6.5 ps
+against -3.6 ps) and does not by itself improve setup at SS.
+
+7. Gain unit clock balance (dropped)
+====================================
+
+A probe on run E's tree (``4_1_cts.odb``, SS, placement parasitics) read
+the gain unit's 613 registers clocked at 645.3 to 798.1 ps against a
+clock mean of 631.7 ps, and at FF, the unit's launch and capture registers
+up to 143 ps apart (``total[7]`` at 375.6 ps, ``remainder[3]`` at 518.2
+ps). A trial version of ``port_balance.tcl`` balanced the unit's
+registers with the port registers. Allowed any branch, it moved leaf
+buffers to branches 300 to 430 um away and did not settle in four passes;
+limited to branches within 40 um, it moved 42 leaves and left the unit at
+616.8 to 803.6 ps, with hold at SS from -112.6 to -124.2 ps. The
+late leaves have no earlier branch near them, so the skew needs a tree
+built for the unit, not moves after it. The trial was not kept.
+
+8. Runs E2, F2 and E3: the keep-outs through detailed routing
+=============================================================
+
+Each run starts from the tree of section 1 (F2 from run F's) and routes
+with the files named; the global routes and the tree stage repeat
+exactly where their files are the same.
+
+=====  ==================================  =========  =========  ========  ==========  =========
+Run    Files                               Overflow   SS setup,  FF hold,  Detailed    Markers
+                                                      end of     end of    routing
+                                                      global     global
+                                                      route      route
+=====  ==================================  =========  =========  ========  ==========  =========
+E      b40dc1c, e58079f (gcell grid)       30         -448.0     -3.6      20 min      1 (M6)
+E2     437fee0 (and V6)                    30         -448.0     -3.6      23 min      2 (M6, V6)
+F2     E2 and the hold stage's dont-use    59         -488.0     +6.5      35 min      2 (M6, V6)
+E3     6f619ca (and M7 over the strips)    32         -235.1     -0.6      24 min      0
+=====  ==================================  =========  =========  ========  ==========  =========
+
+Runs E2 and F2 kept the via of section 4 (E2 on ``net14238`` at
+178.448 um, F2 on ``clknet_2_2_0_clk_regs`` at 279.28 um), now as an M6
+short and a V6 cut short with the new V6 blockage: the global router had
+still put the change from M7 to M6 inside the keep-out's gcell, where M7
+was free, so the detailed router had no legal place for it. With M7
+blocked over the keep-out as well (run E3, eight M7 blockages beside the
+V6 ones), the global route left 32 gcells of overflow and 784,370 um of
+wire, and detailed routing went from 17,678 violations after its first
+iteration to 0 after its 10th, with seven threads. E3 ran with the files of 6f619ca
+except the comment in ``route_pre.tcl`` that names its own result.
+
+At global route E3 read -526.8 ps at SS before the slow session's repair
+and -235.1 ps after it and at the end of the stage, the best of this
+pass; E and E2 read -546.4 and -352.3 ps and ended at -448.0 ps. The
+difference is the repair's path through a different global route, not a
+change aimed at timing.
+
+Run F2 routed the same placement with the hold stage's dont-use list. Its
+routed database read -607.6 ps setup and -123.0 ps hold at SS, -153.3 ps
+hold at FF, before the last-violation round, against -517.4, -75.4 and
+-122.4 ps for E2; F2 was stopped in the round, and the hold stage's part
+of the dont-use change was not kept (``hold.tcl`` at HEAD does not apply
+the list; section 3's count of fractional-drive cells stands as an open
+item).
+
+9. Sign-off of the routed layouts before the round
+==================================================
+
+No run of this pass finished the last-violation round in time for a full
+sign-off of ``make``'s output. Two routed databases were signed off as
+they left detailed routing, by the project's sign-off command with
+``-D build=`` pointing at a copy of the build whose ``eco.odb`` is the
+routed database and whose finishing stage (fill, merge) was run by
+``make final-top`` (``-j 4``, not recorded in ``runs/signoff.csv``):
+run E2's route (files of 437fee0) and run E3's route (files of 6f619ca).
+Hold therefore stands as routing left it, before any repair after
+routing. Figures at SS unless named:
+
+==============================  ======================  ======================  ======================
+Check                           Fourth pass, signed     E2 routed, no round     E3 routed, no round
+                                off (c1579d7)
+==============================  ======================  ======================  ======================
+Setup, func                     -488.4 ps, 206 ends     -473.1 ps, 840 ends     -322.7 ps, 554 ends
+Setup, func, TT / FF            -120.8 ps / not missed  -201.0 / -84.7 ps       -122.1 / -10.7 ps
+Worst setup path                ``gain2_data[47]``      ``weight[0]`` to        ``tbl_ack`` to
+                                register                ``remainder[7]``        ``s_axil_rdata[4]``
+Output setup                    -836.5 ps               -188.1 ps               -222.7 ps
+                                (``gain2_data[47]``)    (``gain3_data[32]``)    (``gain2_data[35]``)
+Hold, func, FF                  +8.6 ps                 -122.4 ps, 791 ends     -136.9 ps, 644 ends
+Port-register skew, core_clk    162.3 ps, 66 over       80.0 ps, 105 over       73.9 ps, 103 over
+Port-register skew, cfg_clk     not missed              95.3 ps against 88.9    105.0 ps against 88.9
+Clock-pin slew at TT            139.6 ps, 1 pin         230.0 ps, 2 pins        248.0 ps, 2 pins
+Pins over 320 ps                138                     263                     250
+Routing violations              6                       2                       0
+Grid and IR                     pass                    fail (520 pins)         fail (520 pins)
+==============================  ======================  ======================  ======================
+
+Both ended ``SIGNOFF FAIL``. Three findings:
+
+- **Supply pins of the gain branch buffers.** All 520 supply pins of the
+  260 branch buffers were on no net, so the grid check failed and the IR
+  check could not count their current. ``gain_branch.tcl`` held each
+  buffer as it made it, and ``global_connect`` skips held cells
+  (ODB-0383). A probe on the placed database tied all 520 once the hold
+  was lifted (0 left). The script now ties the buffers to the supplies
+  before holding them and stops if any supply pin is left on no net
+  (2e9e2ba); the layouts of this pass were placed before it.
+- **Port-register skew after routing.** The balance after the tree read
+  18.9 ps at SS on placement parasitics (fifth pass, section 6); routed,
+  the core clock's port registers stand at up to 73.9 ps from the mean,
+  103 of 135 over 44.4 ps. The balance is judged on estimates that the
+  routed clock wires do not keep.
+- **The worst setup path** of E3 is the AXI4-Lite table read again, and
+  the gain unit's paths of section 4 are below it. The output setup of
+  the gain ports, -836.5 ps in the fourth pass, is -188.1 and -222.7 ps,
+  from the held port nets of the fifth pass.
+
+The routing check of E3's route passed all of its items but the pending
+row, which the command reports as nothing failing under it.
+
+10. Next fixes
+==============
+
+- Place again with the gain branch buffers tied to the supplies
+  (2e9e2ba) and run the whole top through the round and sign-off; the
+  round on run E3's route was still in its first session's routing when
+  this record was written.
+- The AXI4-Lite table read (``u_search.tbl_ack`` to ``s_axil_rdata``,
+  -322.7 ps at SS on E3's route) is the worst path: a crossing from
+  ``core_clk`` to ``cfg_clk`` that crosses the die. Its timing needs a
+  structural change (a register stage at the read-data side, or a proven
+  two-cycle path with its assertion), not placement.
+- The gain unit needs a clock tree of its own (section 7), so that its
+  registers are not 140 ps apart and its paths carry no hold buffers.
+- The port-register balance must be judged on routed or global-route
+  parasitics: 18.9 ps on placement estimates became 73.9 ps routed.
+- The hold stage's sessions still use cells outside the dont-use list
+  (section 3); applying the list there cost setup in run F2 and was not
+  kept.
+- Pins over 320 ps (250 at SS on E3's route, the worst at long-wire
+  buffers ``wire13794`` and ``wire14150``) and the two clock pins of
+  ``u_search.u_fft2d.s3_label`` over 60 ps at TT.

@@ -43,8 +43,22 @@ over, on placement parasitics). Its layout is not signed off: the global
 route read -363.3 ps at SS with 29 gcells of overflow, and detailed
 routing kept three M6 violations at the new routing blockage along the
 partitions' edges and was stopped at its 58th iteration, so it has no
-routed database or sign-off run. The figures in the table below remain those of the
-fourth pass, the best signed-off layout.
+routed database or sign-off run.
+
+A sixth pass (`runs/awb_top_sixth_pass.rst`) routed that layout. The
+partition edge keep-outs now end on the global router's gcell grid, with
+V6 and M7 blocked over them (6f619ca): run E3's detailed route of the top
+has no violation, against six at c1579d7. The last-violation round
+applies the project's dont-use list except the kit's hold buffers and no
+longer stops on held nets. Run E3's routed database, signed off before
+the round (the round had not finished when this was written), reads setup
+-322.7 ps at SS (the AXI4-Lite table read), output setup -222.7 ps
+against -836.5 ps, hold -136.9 ps at FF, port-register skew 73.9 ps, and
+fails the grid and IR checks because the 260 gain branch buffers' supply
+pins were never tied; `flow/awb_top/gain_branch.tcl` ties them from
+2e9e2ba, which no layout has been placed with yet. The figures in the
+table below remain those of the fourth pass, the last layout signed off
+through the round, except where a row names the sixth pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,6 +69,8 @@ fourth pass, the best signed-off layout.
 | Core clock, top, signed off | slack >= 0, every mode and corner | setup -488.4 ps (func SS, 206 endpoints), output setup -836.5 ps (`gain2_data[47]`), hold +8.6 ps, met (open) | `signoff run signoff/awb_top.toml --record` at c1579d7 |
 | Flat timing, both levels | slack >= 0 | setup -844.2 ps SS, -259.8 ps FF; hold +12.7 ps SS, +8.6 ps FF; no warning (open) | `make flat-timing` at c1579d7 |
 | Routing, top | signals on M2 to M7, no violation | none above M7, 6 violations: 4 M4 spacing at stacked-macro abutments, 2 M6 shorts at the edge of `u_stats3` (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
+| Routing, top, sixth pass | signals on M2 to M7, no violation | 0 violations after detailed routing, before the last-violation round (open until judged after it) | sign-off command on run E3's route, files of 6f619ca |
+| Core clock, top, routed, sixth pass | slack >= 0, every mode and corner | setup -322.7 ps (func SS, 554 endpoints), output setup -222.7 ps (`gain2_data[35]`), hold -136.9 ps at FF before the round (open) | sign-off command on run E3's route, files of 6f619ca |
 | Static IR drop, top share | <= 2.0% | 1.57% VDD, 1.84% VSS | `signoff run signoff/awb_top.toml` at c1579d7 |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
 | Port-register skew, top | within 44.4 ps of the mean | 162.3 ps at SS, 66 of 135 over (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
@@ -96,7 +112,12 @@ violations at the stacked macros' abutments and the edge of `u_stats3`,
 flat setup, and the level checks' port-register spreads of gain1,
 AXI4-Lite and MBIST (the scan and TAP groups pass the bars derived for
 them in the specification, section 2.1). The fifth pass's next fixes are
-in section 9 of its record. The TAP and MBIST
+in section 9 of its record, and the sixth pass's in section 10 of its
+record: a new placement with the branch buffers tied to the supplies, the
+table read, a clock tree for the gain unit, the port-register balance on
+routed parasitics, and the hold stage's cells outside the dont-use list
+(HB4xp67 and fractional-drive cells, 2,253 hold buffers in the fifth
+pass's run C; applying the list there cost setup and was not kept). The TAP and MBIST
 simulations ran without SDF delays (`runs/netlist_sim.rst`). The
 integration notes give the ee172f2 layout's insertion delays and view
 comparison, which the figures of a signed-off layout must replace. No
