@@ -303,6 +303,10 @@ Both ended ``SIGNOFF FAIL``. Three findings:
 The routing check of E3's route passed all of its items but the pending
 row, which the command reports as nothing failing under it.
 
+``runs/awb_top_route.png`` and ``runs/awb_top_congestion.png`` are now
+E3's routed layout and global-route congestion, made by ``make
+runs/awb_top_route.png runs/awb_top_congestion.png`` on that build.
+
 10. Next fixes
 ==============
 
