@@ -162,6 +162,31 @@ core session both corners are loaded, so the resizer still refuses a
 buffer that would break setup at SS, and the guard holds the nets of
 paths without the margin. Runs E2 and F2 (section 8) use it.
 
+The round then ran on two routed databases, with the files of 9f065d1
+for ``eco.tcl``; in both its first session's repair ran through, and in
+both the detailed route of the repaired nets did not finish in this
+session:
+
+=====  ===============================  ===============================  ======================
+Run    Before (SS setup / FF hold)      After repair, before routing     Routing of the round
+=====  ===============================  ===============================  ======================
+E2     -517.4 / -122.4 ps               -517.5 / -57.1 ps, 2,462 cells,  stopped after 18 min
+                                        5,255 nets, 51 min
+E3     -430.3 / -75.8 ps                -414.8 / -2.4 ps, 1,956 cells,   33,967 violations after
+                                        4,293 nets, 10 min               its first iteration,
+                                                                         stopped after 22 min
+=====  ===============================  ===============================  ======================
+
+On E2 the hold repair with the kit's hold buffers still took 51 minutes
+(hold at FF from -122.4 to -57.1 ps, the worst endpoints in the gain
+unit); on E3, whose routed hold was better, it took 10 minutes and left
+-2.4 ps. The round's detailed route of E3 reported 33,967 violations after
+its first iteration, against 17,678 for the whole top's first iteration
+in the route stage: after the repair, legalization moved cells under
+existing wires, and the router rips them up as well. Neither run has a
+database after the round, so there is no sign-off of this pass through
+the round (section 9).
+
 6. Run F: dont-use cells in the hold stage
 ==========================================
 
@@ -311,9 +336,11 @@ runs/awb_top_route.png runs/awb_top_congestion.png`` on that build.
 ==============
 
 - Place again with the gain branch buffers tied to the supplies
-  (2e9e2ba) and run the whole top through the round and sign-off; the
-  round on run E3's route was still in its first session's routing when
-  this record was written.
+  (2e9e2ba) and run the whole top through the round and sign-off.
+- The round's detailed route after a repair that moves cells (section 5):
+  33,967 violations after its first iteration on E3. Legalize only the
+  new and resized cells (as the hold stage does), or route the round's
+  nets without moving placed cells.
 - The AXI4-Lite table read (``u_search.tbl_ack`` to ``s_axil_rdata``,
   -322.7 ps at SS on E3's route) is the worst path: a crossing from
   ``core_clk`` to ``cfg_clk`` that crosses the die. Its timing needs a
