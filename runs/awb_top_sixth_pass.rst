@@ -182,8 +182,9 @@ On E2 the hold repair with the kit's hold buffers still took 51 minutes
 unit); on E3, whose routed hold was better, it took 10 minutes and left
 -2.4 ps. The round's detailed route of E3 reported 33,967 violations after
 its first iteration, against 17,678 for the whole top's first iteration
-in the route stage: after the repair, legalization moved cells under
-existing wires, and the router rips them up as well. Neither run has a
+in the route stage. The round legalizes only new and resized cells and
+reroutes the 4,293 nets on their pins; why the router then found 33,967
+violations was not read in this session. Neither run has a
 database after the round, so there is no sign-off of this pass through
 the round (section 9).
 
@@ -337,10 +338,9 @@ runs/awb_top_route.png runs/awb_top_congestion.png`` on that build.
 
 - Place again with the gain branch buffers tied to the supplies
   (2e9e2ba) and run the whole top through the round and sign-off.
-- The round's detailed route after a repair that moves cells (section 5):
-  33,967 violations after its first iteration on E3. Legalize only the
-  new and resized cells (as the hold stage does), or route the round's
-  nets without moving placed cells.
+- The round's detailed route (section 5): 33,967 violations after its
+  first iteration on E3, against 17,678 for the route stage's whole top;
+  read the markers of its first iteration before the next run.
 - The AXI4-Lite table read (``u_search.tbl_ack`` to ``s_axil_rdata``,
   -322.7 ps at SS on E3's route) is the worst path: a crossing from
   ``core_clk`` to ``cfg_clk`` that crosses the die. Its timing needs a
