@@ -51,7 +51,8 @@ V6 and M7 blocked over them (6f619ca): run E3's detailed route of the top
 has no violation, against six at c1579d7. The last-violation round
 applies the project's dont-use list except the kit's hold buffers and no
 longer stops on held nets. Run E3's routed database, signed off before
-the round (the round had not finished when this was written), reads setup
+the round (the round's routing of its repaired nets was stopped unfinished
+on both routed databases of the pass), reads setup
 -322.7 ps at SS (the AXI4-Lite table read), output setup -222.7 ps
 against -836.5 ps, hold -136.9 ps at FF, port-register skew 73.9 ps, and
 fails the grid and IR checks because the 260 gain branch buffers' supply
