@@ -306,7 +306,15 @@ Routing violations              6                       2                       
 Grid and IR                     pass                    fail (520 pins)         fail (520 pins)
 ==============================  ======================  ======================  ======================
 
-Both ended ``SIGNOFF FAIL``. Three findings:
+Both ended ``SIGNOFF FAIL``; E3's last line::
+
+   SIGNOFF FAIL awb_top (not signed off): 23 passed; failed: grid, routing, ir, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+DRC, LVS, equivalence, gate simulation, mutants, power (85.955 mW) and
+the level checks passed on E3's route; ``routing`` failed only on the
+pending row, ``record`` on the drift from the figures recorded at c1579d7
+(this run was not recorded), and ``ir`` could not count the current of the
+branch buffers (below). Three findings:
 
 - **Supply pins of the gain branch buffers.** All 520 supply pins of the
   260 branch buffers were on no net, so the grid check failed and the IR
@@ -316,6 +324,7 @@ Both ended ``SIGNOFF FAIL``. Three findings:
   was lifted (0 left). The script now ties the buffers to the supplies
   before holding them and stops if any supply pin is left on no net
   (2e9e2ba); the layouts of this pass were placed before it.
+
 - **Port-register skew after routing.** The balance after the tree read
   18.9 ps at SS on placement parasitics (fifth pass, section 6); routed,
   the core clock's port registers stand at up to 73.9 ps from the mean,
@@ -325,6 +334,16 @@ Both ended ``SIGNOFF FAIL``. Three findings:
   the gain unit's paths of section 4 are below it. The output setup of
   the gain ports, -836.5 ps in the fourth pass, is -188.1 and -222.7 ps,
   from the held port nets of the fifth pass.
+
+The new checks of this pass were seen to fail on bad inputs, in a probe
+that runs their lines: the supply check on E3's placed database, where
+the buffers were held before the supplies were tied; the dont-use check
+with ``DONT_USE_CELLS`` unset; the hold-buffer check with no library
+read::
+
+   [ERROR FLW-0939] gain_branch: 520 supply pins of branch buffers on no net
+   [ERROR FLW-0908] eco.tcl: DONT_USE_CELLS is not set
+   [ERROR FLW-0913] eco: no hold buffer cell HB*xp67 in the libraries
 
 The routing check of E3's route passed all of its items but the pending
 row, which the command reports as nothing failing under it.
