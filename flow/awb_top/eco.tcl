@@ -5,9 +5,10 @@
 # The hold stage after global routing times the top on global-route
 # parasitics. This round reads the routed database with its extracted
 # parasitics and repairs what is still missed. New and resized cells are
-# legalized with every other cell locked, the wires of the nets whose pins
-# changed are destroyed and routed again, and the fill is put back. A
-# session with no violation leaves the database unchanged.
+# legalized with every other cell locked, the nets whose pins changed get
+# new global routes while every other net keeps its guides, the whole top
+# is routed again from those guides, and the fill is put back. A session
+# with no violation leaves the database unchanged.
 #
 # Each session runs twice. ECO_STEP = extract reads the database, extracts
 # it and writes the SPEF; ECO_STEP = repair reads the database and that
@@ -234,7 +235,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Wires of the nets whose pins changed or moved
+# Nets whose pins changed or moved: the incremental global route gives them
+# new guides, and every other net gets its old guides back.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -244,13 +246,7 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 997 "eco: $mode $scope, [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
+utl::info FLW 997 "eco: $mode $scope, [llength $changed] cells new or resized, [dict size $touched] nets with new guides"
 # The layout keeps a few gcells of overflow from its global route, so the
 # incremental route must accept it (GRT-0116 otherwise), as in the flow's
 # own route stage (route_pre.tcl).
@@ -267,10 +263,28 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_${scope}_dr
 if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) ne "" } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-# The round routes only the nets that it touched. The few violations that
-# the route stage left took it 64 iterations there, so the round stops
-# after 12.
-lappend route_args -droute_end_iter 12
+# The incremental global route takes the wires off most nets whether or
+# not their pins changed: on run E3's routed database of the sixth pass,
+# with no cell changed, global_route -end_incremental left wires on 18,109
+# of 48,685 nets (a probe). The detailed router then routed the other nets
+# from their guides around the wires that remained, and reported 33,967
+# violations after its first iteration against the route stage's 17,678
+# for the whole top (runs/awb_top_sixth_pass.rst, section 11). The round
+# therefore destroys every signal wire and routes the whole top again from
+# the kept guides, with the route stage's iteration limit.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 981 "eco: $mode $scope, wires of $destroyed nets destroyed; routing again from the guides"
+lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
 if { [check_antennas] } {
   repair_antennas
