@@ -111,7 +111,7 @@ endef
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_FILES = flow/common/place_repair.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(DESIGN_$(1))/gain_region.tcl flow/$(DESIGN_$(1))/gain_branch.tcl) \
-  $(if $(filter 1,$(AWB_TABLE_READ)),$(wildcard flow/$(DESIGN_$(1))/table_read.tcl))
+  $(if $(filter 1 2,$(AWB_TABLE_READ)),$(wildcard flow/$(DESIGN_$(1))/table_read.tcl))
 
 define place_stage
 $(eval $(call content_stamp,$(1),place,$(call stamp,$(1),floorplan).done,$(FLOW_COMMON_FILES) $(call LEVEL_FILES,$(1)) $(PLACE_FILES) $(call stamp,$(1),floorplan).done,$(DONT_USE_PNR)))

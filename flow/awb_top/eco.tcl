@@ -6,9 +6,10 @@
 # parasitics. This round reads the routed database with its extracted
 # parasitics and repairs what is still missed. New and resized cells are
 # legalized with every other cell locked, the nets whose pins changed get
-# new global routes while every other net keeps its guides, the whole top
-# is routed again from those guides, and the fill is put back. A session
-# with no violation leaves the database unchanged.
+# new global routes while every other net keeps its guides, the changed
+# nets are routed again (the whole top, if the incremental global route took
+# the wires off other nets), and the fill is put back. A session with no
+# violation leaves the database unchanged.
 #
 # Each session runs twice. ECO_STEP = extract reads the database, extracts
 # it and writes the SPEF; ECO_STEP = repair reads the database and that
@@ -176,7 +177,26 @@ proc guide_restore { block guides touched } {
   return $restored
 }
 
+# Tap and row-edge cells are fixed for the repairs. While they were PLACED,
+# the func core session's repairs moved 70 of them on run H and 68 on a
+# copy of run E3's route, and none with them FIRM (runs/awb_top_sixth_pass.rst,
+# section 12).
+set taps 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_WELLTAP" && [$inst getPlacementStatus] ne "FIRM" } {
+    $inst setPlacementStatus FIRM
+    incr taps
+  }
+}
+utl::info FLW 922 "eco: $mode $scope, $taps tap cells fixed"
+
 set guides [guide_snapshot $block]
+set wired [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    dict set wired [$net getName] 1
+  }
+}
 remove_fillers
 global_route -start_incremental
 # Buffer removal and buffering are left out. Buffer removal crashed the
@@ -217,6 +237,13 @@ foreach net $guarded {
 }
 utl::info FLW 982 [slack_line "after repair, before routing"]
 
+# Only the cells locked here are released after legalization: the tap
+# cells, LOCKED since the floorplan, stay so. Releasing every LOCKED cell
+# had left them PLACED from the tree stage on, and the round's first
+# session then moved 70 of the 6,567 tap and row-edge cells of run H (68
+# of run E3's), so that sign-off found 56 cells over 30 um from a tap
+# (runs/awb_top_sixth_pass.rst, section 12).
+set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -225,18 +252,17 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   } elseif { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved: the incremental global route gives them
-# new guides, and every other net gets its old guides back.
+# Nets whose pins changed or moved lose their wires and get new guides from
+# the incremental global route; every other net gets its old guides back.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -244,6 +270,12 @@ foreach inst $changed {
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
   }
 }
 utl::info FLW 997 "eco: $mode $scope, [llength $changed] cells new or resized, [dict size $touched] nets with new guides"
@@ -263,27 +295,43 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_${scope}_dr
 if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) ne "" } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-# The incremental global route takes the wires off most nets whether or
-# not their pins changed: on run E3's routed database of the sixth pass,
-# with no cell changed, global_route -end_incremental left wires on 18,109
-# of 48,685 nets (a probe). The detailed router then routed the other nets
-# from their guides around the wires that remained, and reported 33,967
+# The incremental global route can take the wires off nets whose pins did
+# not change: on run E3's routed database of the sixth pass, with no cell
+# changed, global_route -end_incremental left wires on 18,109 of 48,685
+# nets (a probe). The detailed router then routed those nets from their
+# guides around the wires left on the others, and reported 33,967
 # violations after its first iteration against the route stage's 17,678
-# for the whole top (runs/awb_top_sixth_pass.rst, section 11). The round
-# therefore destroys every signal wire and routes the whole top again from
-# the kept guides, with the route stage's iteration limit.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# for the whole top (runs/awb_top_sixth_pass.rst, section 11). When that
+# happens to many nets, every signal wire is destroyed and the whole top is
+# routed again from the kept guides, as the route stage did; otherwise only
+# the nets without wires are routed. On a database that the round had
+# routed itself, the incremental global route took the wires off one
+# untouched net (run H of the sixth pass, section 12).
+set lost 0
+dict for {name flag} $wired {
+  set net [$block findNet $name]
+  if { $net != "NULL" && ![dict exists $touched $name] && [$net getWire] == "NULL" } {
+    incr lost
   }
 }
-utl::info FLW 981 "eco: $mode $scope, wires of $destroyed nets destroyed; routing again from the guides"
+# A few such nets are routed with the touched ones; past a twentieth of the
+# wired nets the whole top is routed again.
+if { $lost > [dict size $wired] / 20 } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 984 "eco: $mode $scope, $lost untouched nets lost their wires in the incremental global route; wires of $destroyed more nets destroyed, the whole top routed again"
+} else {
+  utl::info FLW 984 "eco: $mode $scope, $lost untouched nets lost their wires; they and the [dict size $touched] touched nets are routed"
+}
 lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
 if { [check_antennas] } {

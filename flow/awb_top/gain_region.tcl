@@ -144,11 +144,13 @@ utl::info FLW 947 [format "gain_region: %d cells, %.0f um2 gathered in %.1f x %.
   [llength $cells] $area [expr { $region_x1 - $region_x0 }] [expr { $region_y1 - $region_y0 }] \
   $region_x0 $region_y0 [expr { 100.0 * $area / $region_area }]]
 
-# The table read registers beside the AXI4-Lite read data, with
-# AWB_TABLE_READ = 1 (make AWB_TABLE_READ=1). Off by default: it took the
-# table read off the worst paths but raised the global route's overflow
-# from 33 to 283 gcells (runs/awb_top_sixth_pass.rst, section 13).
-if { [info exists ::env(AWB_TABLE_READ)] && $::env(AWB_TABLE_READ) eq "1" } {
+# The table read's cells beside the AXI4-Lite read data: AWB_TABLE_READ = 1
+# moves the registers with the read multiplexer, 2 only the gating of the
+# read data by the acknowledge (make AWB_TABLE_READ=2). Off by default,
+# since no layout with either has been signed off; 1 raised the global
+# route's overflow from 33 to 283 gcells, 2 left one
+# (runs/awb_top_sixth_pass.rst, section 13).
+if { [info exists ::env(AWB_TABLE_READ)] && $::env(AWB_TABLE_READ) in {1 2} } {
   source $::env(AWB_FLOW_DIR)/table_read.tcl
 }
 

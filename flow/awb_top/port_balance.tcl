@@ -443,18 +443,24 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
 # ----------------------------------------------------------------------------
 # Only the new buffers move, so the tree and the placed logic stay where
 # the flow put them.
+# Only the cells locked here are released after legalization: the tap
+# cells, LOCKED since the floorplan, stay so. Releasing every LOCKED cell
+# had left them PLACED from the tree stage on, and the round's first
+# session then moved 70 of the 6,567 tap and row-edge cells of run H (68
+# of run E3's), so that sign-off found 56 cells over 30 um from a tap
+# (runs/awb_top_sixth_pass.rst, section 12).
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
          && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect

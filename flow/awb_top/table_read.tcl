@@ -23,6 +23,10 @@
 # loads are all among those cells follow them. The s_axil_rdata registers
 # stay where global placement put them. Scan inputs are not counted as
 # loads, since the chains are stitched afterwards on the new order.
+#
+# With AWB_TABLE_READ = 2 the registers and the data multiplexer stay where
+# they are, and only the cells that the acknowledge drives, with the buffer
+# trees that end on them, are moved (run D of the sixth pass).
 set block [ord::get_db_block]
 
 proc table_read_is_sequential { inst } {
@@ -52,9 +56,26 @@ if { [dict size $registers] != 128 || [dict size $anchors] != 32 } {
   utl::error FLW 914 "table_read: [dict size $registers] tbl_rdata and [dict size $anchors] s_axil_rdata registers found, 128 and 32 expected"
 }
 
+# AWB_TABLE_READ = 2 moves only the cells that the acknowledge drives
+# (the gating of the read data by table_done) and their buffer trees, and
+# leaves the registers and the data multiplexer beside the macros.
+set gate_only [expr { [info exists ::env(AWB_TABLE_READ)] && $::env(AWB_TABLE_READ) eq "2" }]
+set sources [dict values $registers]
+if { $gate_only } {
+  set sources {}
+  foreach inst [$block getInsts] {
+    if { [string match {u_search.tbl_ack*} [$inst getName]] } {
+      lappend sources $inst
+    }
+  }
+  if { [llength $sources] != 1 } {
+    utl::error FLW 917 "table_read: [llength $sources] tbl_ack registers found, 1 expected"
+  }
+}
+
 # Combinational cells in the fan-out of the registers, up to the anchors
 set fanout [dict create]
-set frontier [dict values $registers]
+set frontier $sources
 while { [llength $frontier] > 0 } {
   set next {}
   foreach inst $frontier {
@@ -155,7 +176,7 @@ dict for {name inst} $anchors {
 set changed 1
 while { $changed } {
   set changed 0
-  foreach pool [list $fanout $registers] {
+  foreach pool [expr { $gate_only ? [list $fanout] : [list $fanout $registers] }] {
     dict for {name inst} $pool {
       if { [dict exists $reach $name] } {
         continue
@@ -259,7 +280,11 @@ dict for {name targets} $reach {
     incr moved_buffers
   }
 }
-if { $moved_registers != 128 } {
+if { $gate_only } {
+  if { $moved_cells == 0 } {
+    utl::error FLW 918 "table_read: no cell driven by tbl_ack reaches only s_axil_rdata"
+  }
+} elseif { $moved_registers != 128 } {
   utl::error FLW 915 "table_read: $moved_registers of 128 tbl_rdata registers reach only s_axil_rdata"
 }
 utl::info FLW 916 [format "table_read: %d registers, %d multiplexer cells and %d buffers moved onto s_axil_rdata, %.0f um on average" \
