@@ -327,8 +327,8 @@ route showed. Each change is listed below with the run that judges it
 | 14  | The keep-outs beside the       | Outer edges moved to the gcell grid; | Run E: 1 marker from the 7th       |
 |     | partitions ended inside a      | V6 blocked under the strips; M7      | iteration (was 3); run E2 with V6: |
 |     | gcell, so the global router    | blocked over them (section 4 and     | 2 markers, the same via; run E3    |
-|     | put M7-to-M6 vias beside them  | 8).                                  | with M7: see section 8 (open until |
-|     | and detailed routing left M6   |                                      | signed off).                       |
+|     | put M7-to-M6 vias beside them  | 8).                                  | with M7: 0; run H after the round: |
+|     | and detailed routing left M6   |                                      | 0, signed off (closed).            |
 |     | markers at their edge.         |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | 15  | The hold stage and the         | Both scripts apply the list; the     | Run F: -185.8 against -195.8 ps    |
@@ -352,4 +352,25 @@ route showed. Each change is listed below with the run that judges it
 | 18  | Detailed routing took hold at  | The round repairs it (section 5).    | Open: see section 9.               |
 |     | FF from -3.6 ps on the global  |                                      |                                    |
 |     | routes to -122.4 ps.           |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 19  | The round's incremental global | The round routes the whole top again | Run H: three whole-top routes to 0 |
+|     | route took the wires off       | from the kept guides when more than  | violations; a func edge session on |
+|     | 30,576 of 48,685 untouched     | a twentieth of the wired nets lost   | run H's database routed 31 nets to |
+|     | nets of the route stage's      | their wires, and otherwise only the  | 0 in 12.1 min. Closed for routing. |
+|     | database, so its detailed      | touched nets (section 11 and 12).    |                                    |
+|     | route met 33,967 violations.   |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 20  | The tree stage's scripts       | The scripts release only what they   | Probe on E3's route: 0 of 6,567    |
+|     | released every LOCKED cell, so | locked; the round fixes the tap      | moved (68 before). Open until a    |
+|     | the tap cells became movable   | cells before its repairs (section    | layout is built with it.           |
+|     | and the round moved 70 of them | 12).                                 |                                    |
+|     | (56 cells over 30 um from a    |                                      |                                    |
+|     | tap).                          |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 21  | The table read crosses the die | table_read.tcl moves the registers   | Run B: path fixed at placement,    |
+|     | twice: tbl_rdata and the read  | and multiplexer (run B) or only the  | 283 gcells of overflow; run D: 1   |
+|     | multiplexer sit by the macros, | gating by the acknowledge (run D)    | gcell and -217.2 ps at global      |
+|     | the acknowledge and            | beside s_axil_rdata, off by default  | route. Open.                       |
+|     | s_axil_rdata by the west       | (section 13).                        |                                    |
+|     | ports.                         |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+

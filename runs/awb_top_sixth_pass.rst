@@ -375,3 +375,302 @@ runs/awb_top_route.png runs/awb_top_congestion.png`` on that build.
 - Pins over 320 ps (250 at SS on E3's route, the worst at long-wire
   buffers ``wire13794`` and ``wire14150``) and the two clock pins of
   ``u_search.u_fft2d.s3_label`` over 60 ps at TT.
+
+11. The round's detailed route
+==============================
+
+Section 5's route of the 4,293 repaired nets on run E3 reported 33,967
+violations after its first iteration. Its log shows the detailed router
+reading 840,724 guides and assigning tracks to 223,515 vertical wires,
+as many as the route stage's whole top (837,560 and 220,220): it was
+routing far more than the repaired nets. A probe on E3's routed database
+counted the nets that keep their wires through each command of the round
+without any repair:
+
+=====================================  ===================
+After                                  Nets with wires
+=====================================  ===================
+``read_db``                            48,685 of 48,721
+``remove_fillers``                     48,685
+``global_route -start_incremental``    48,685
+``detailed_placement``                 48,685
+``global_route -end_incremental``      18,109
+=====================================  ===================
+
+The incremental global route takes the wires off 30,576 nets whose pins
+did not change; the detailed router then routed those from their guides
+around the wires left on the others. ``eco.tcl`` now destroys every
+signal wire after the incremental global route and routes the whole top
+from the kept guides (old guides on untouched nets, new ones on the
+repaired nets) with the route stage's iteration limit of 40 (2f80643).
+The same session run again on a copy of E3's routed database, with the
+same repair (1,956 cells new or resized; setup -430.3 to -414.8 ps at
+SS, hold -75.8 to -2.4 ps at FF, the round's own figures), routed with
+21,737 violations after the first iteration, 270 after the fourth, 41
+after the seventh and 0 after the 13th, in 24.8 minutes with seven threads
+(peak 15.1 GB). That database was not extracted or signed off; the run of
+section 12 takes the whole round.
+
+12. Run H: the whole top through the round
+==========================================
+
+Run H is ``make route-top`` and then ``make final-top`` in the build
+folder with eight threads, from a new placement with the files of 2e9e2ba
+(the gain branch buffers tied to the supplies; the placement and the tree
+inputs are unchanged at 3c1ec93) and the round of 2f80643 (section 11). It
+is the first layout of this pass to go through the whole round and the
+finishing stage in ``make``. Run B (section 13) ran beside it on seven
+threads.
+
+===============================  ==============================================
+Stage                            Run H
+===============================  ==============================================
+Placement                        37,557 cells, 49.3% utilization
+Tree stage                       -217.2 ps before the hold sessions, -195.8 ps
+                                 after (as runs C and E)
+Global route                     -766.0 ps before the slow session's repair,
+                                 -342.0 ps after it, -342.4 ps at the end;
+                                 33 gcells of overflow (M2 13, M4 7, M6 13)
+Detailed route                   17,150 violations after the first iteration,
+                                 0 after the ninth, 15.8 min
+Round, func core                 setup -495.3 to -457.7 ps at SS, hold -75.0
+                                 to -1.7 ps at FF; 1,490 cells new or resized;
+                                 16,164 nets had kept their wires; whole top
+                                 routed, 20,726 violations to 0 in nine
+                                 iterations, 25.7 min
+Round, func edge                 hold at FF -75.6 to -34.7 ps (128 nets held
+                                 for setup at SS); 266 cells; whole top routed,
+                                 20,240 to 0 in twelve iterations, 28.1 min
+Round, shift core                hold at FF -1.5 to +10.0 ps; 7 cells; whole
+                                 top routed, 20,638 to 0 in ten iterations,
+                                 25.3 min
+Round, shift edge                no violation (+7.3 ps), left as it was
+===============================  ==============================================
+
+The round took 101 minutes, 79 of them in three detailed routes of the
+whole top, each for the repair of its session. In the func edge and shift
+core sessions, ``global_route -end_incremental`` left the untouched nets
+their wires (48,823 and 49,349 nets were still wired when the round
+destroyed them), unlike on the route stage's database (section 11).
+``eco.tcl`` therefore now destroys the wires of every net only when the
+incremental global route has taken the wires off more than a twentieth of
+the wired nets, and otherwise routes the touched nets and any that lost
+their wires. A func edge session with that script on a copy of run H's
+final database (four threads) found 15 cells to resize, took the wires
+off one untouched net in the incremental global route, routed those 31
+nets with the others' wires in place (72 violations after the first
+iteration, 0 after the sixth) in 12.1 minutes, and left hold at FF at
+-32.7 ps, where 40 nets were held for setup at SS.
+
+Sign-off of run H
+-----------------
+
+The project's sign-off command on the build folder of run H (``signoff
+run signoff/awb_top.toml -D build=... -j 4 --record``, 38 minutes; the
+figures are in ``runs/signoff.csv``). Figures at SS unless named:
+
+==============================  ======================  ======================
+Check                           E3 routed, no round     Run H, through the
+                                (section 9)             round
+==============================  ======================  ======================
+Setup, func                     -322.7 ps, 554 ends     -370.0 ps, 636 ends
+                                                        (TNS -40.18 ns)
+Setup, func, TT / FF            -122.1 / -10.7 ps       -172.1 / -61.1 ps
+Worst setup path                ``tbl_ack`` to          ``tbl_ack`` to
+                                ``s_axil_rdata[4]``     ``s_axil_rdata[4]``
+Output setup                    -222.7 ps               -268.0 ps, 138 of 210
+                                (``gain2_data[35]``)    (``gain2_data[1]``)
+Hold, func, SS / FF             n/a / -136.9 ps,        -170.4 / -123.0 ps,
+                                644 ends                18 / 22 ends
+Worst hold path                 n/a                     ``scan_in[1]`` to an SI
+                                                        pin of ``u_axil_regs``
+Hold, shift, FF                 n/a                     -97.9 ps, 42 ends
+Port-register skew, core_clk    73.9 ps, 103 over       70.7 ps, 83 over (TT
+                                                        55.0, FF 45.8 ps)
+Port-register skew, cfg_clk     105.0 ps against 88.9   89.8 ps against 88.9,
+                                                        4 of 105 over
+Clock-pin slew at TT            248.0 ps, 2 pins        213.6 ps, 2 pins
+Pins over 320 ps (SS/TT/FF)     250 at SS               328 / 114 / 125
+                                                        (worst 586.8 ps at
+                                                        ``clkbuf_3_4_0_cfg_clk/A``)
+Routing violations              0                       0
+Grid and IR                     fail (520 pins)         pass, 1.83% VDD,
+                                                        1.54% VSS
+Tap distance                    pass                    fail, 56 cells over
+                                                        30 um (37.4 um)
+Power at the workload, TT       85.955 mW               86.13 mW
+==============================  ======================  ======================
+
+Its last line::
+
+   SIGNOFF FAIL awb_top (not signed off): 24 passed; failed: placement, routing; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``routing`` failed only because its pending row no longer matched a
+failure (``nothing fails under the pending row awb_top:routing: remove
+the row``): the routed top has no violation after the round, and the row
+is removed. DRC, LVS, equivalence, gate simulation, mutants, the grid, IR
+drop and the level checks passed. Findings:
+
+- **Tap cells moved by the round.** ``placement`` failed on 56 cells over
+  30 um from a tap, first ``FILLER_15_3924`` at (212.976, 5.13) um in the
+  south margin. Dumps of the 6,567 tap and row-edge cells: the tree stage
+  had set them from LOCKED to PLACED (``hold.tcl`` and ``port_balance.tcl``
+  released every LOCKED cell after legalizing, not only those that they
+  had locked), the route stage left them in place, and the round's func
+  core session moved 70 of them (68 on the copy of E3's route of
+  section 11; the func edge session, none). The three scripts now release
+  only what they locked, and the round fixes the tap cells (FIRM) before
+  its repairs; on the copy of E3's route the same repair (setup -430.3 to
+  -414.8 ps, hold -75.8 to -2.4 ps) then moved none.
+- **Setup** reads -370.0 ps against run E3's -322.7 ps before any round,
+  but the two layouts differ from global routing on (-235.1 and -342.4 ps
+  at its end), so the round's own effect is read from its log: -495.3 to
+  -457.7 ps at SS on the round's parasitics, after which its whole-top
+  routes changed every net's wiring. The worst path is still the table
+  read (section 13).
+- **Hold** misses are on the scan inputs' paths into SI pins (18 to 42
+  endpoints by mode and corner), which the func edge session left at
+  -34.7 ps with 128 nets held for setup.
+
+The project's own checks on run H's layout, run by hand with the commands
+that ``make signoff`` runs (``make`` itself would have rebuilt the round
+with the changed ``eco.tcl``): the chain list regenerated by
+``scripts/scan_chains.py`` from the final netlists (32 chains of 282 to
+283 registers, now in ``handoff/``); ``scripts/check_level.tcl`` at SS and
+FF on the sign-off parasitics; ``scripts/flat_timing.sh`` on the
+sign-off outputs of both levels.
+
+==========================================  ===========================  ===========================
+Check                                       SS                           FF
+==========================================  ===========================  ===========================
+Flat setup, func and mbist                  -369.9 ps, 779 endpoints     -61.1 ps, 2 endpoints
+Flat hold, func and mbist                   -181.3 ps, 82 endpoints      -140.2 ps, 38 endpoints
+Flat hold, shift                            -54.4 ps, 6 endpoints        -30.5 ps, 1 endpoint
+Port-register spread, gain2 (27 ps)         43.7 ps (fail)               35.2 ps (fail)
+Port-register spread, AXI4-Lite (27 ps)     122.1 ps (fail)              87.5 ps (fail)
+Port-register spread, gain0/1/3, MBIST      1.0 / 10.7 / 12.2 / 3.4 ps   pass
+Scan (500 ps), TAP (1 ns)                   441.1 ps, 29.8 ps            pass
+Utilization, SLVT, chains                   pass (56.0%, 12.3 / 14.5 /   pass
+                                            13.3%, 0.35%)
+==========================================  ===========================  ===========================
+
+The flat runs had no warning and no unannotated net. Against the fourth
+pass (section 1 of the fifth-pass record), gain1 and MBIST now pass and
+AXI4-Lite is worse (80.1 to 122.1 ps at SS).
+
+13. Runs B and D: the table read beside the read data
+=====================================================
+
+The worst path of E3's route (section 9) was the table read: the 128
+``tbl_rdata`` registers stood beside the filter spectrum and the bias map
+in the east column (x 299 to 326 um), global placement put the read
+multiplexer there with them, and the acknowledge (``table_done``, from
+``tbl_ack`` beside ``tbl_req`` at x 46 um) crossed the die to it while the
+multiplexer's output crossed back to ``s_axil_rdata`` at the AXI4-Lite
+ports on the west edge. A probe on E3's routed database with the sign-off
+SPEF at SS read -322.7 ps from ``tbl_ack`` to ``s_axil_rdata``, -206.5 ps
+from ``tbl_rdata``, and +422.0 and +440.0 ps from the filter spectrum and
+the bias map into ``tbl_rdata``: the crossing fell on the two paths
+without margin and not on the one with it. The path is a one-cycle
+crossing from ``core_clk`` to ``cfg_clk`` in every case (``tbl_ack`` and
+``tbl_rdata`` load at the same edge, two core cycles after the request
+toggles on a ``cfg_clk`` edge), so no multicycle path applies, and the
+RTL is frozen.
+
+``flow/awb_top/table_read.tcl`` (sourced by ``gain_region.tcl`` after
+global placement, before the chains are stitched) moves each ``tbl_rdata``
+register, with the cell that drives its D pin (its hold loop), onto the
+``s_axil_rdata`` register that it feeds, and with them every cell of the
+read multiplexer and every buffer or inverter whose loads all lie among
+those cells. Detailed placement legalizes them. A first trial moved the
+registers and the multiplexer (675 cells) but not the buffer tree of the
+acknowledge, which timing-driven global placement had built beside the
+macros; the acknowledge still crossed the die and back (-173.7 ps at
+placement). The script now also moves those buffers (51 of them).
+
+Run B placed, built the tree and routed globally with those files and
+seven threads (``make AWB_TABLE_READ=1 grt-top``; the run's messages were
+numbered FLW 970 to 972, which other scripts use, and are 914 to 916 in
+the commit), beside run H (section 12) from the same floorplan. At
+placement, probes with placement parasitics and ideal clocks, at SS:
+
+======================================  ==============  ==============
+Path (worst)                            Run H placed    Run B placed
+======================================  ==============  ==============
+``tbl_ack`` to ``s_axil_rdata``         -157.1 ps       +149.0 ps
+``tbl_rdata`` to ``s_axil_rdata``       +143.4 ps       +267.1 ps
+filter spectrum to ``tbl_rdata``        +439.1 ps       +86.9 ps
+bias map to ``tbl_rdata``               +450.2 ps       +79.2 ps
+any path into ``tbl_rdata``             +67.6 ps        -8.2 ps
+whole design                            -157.1 ps       -83.6 ps
+======================================  ==============  ==============
+
+The tree stage ended at -213.9 ps (run H -195.8 ps). At global route the
+slow session's repair took setup from -440.6 to -149.9 ps, and the stage
+ended at -256.0 ps after the hold sessions (run H: -766.0, -342.0 and
+-342.4 ps); a probe on its global route found no path of the table read
+among the failing ones, the worst register path being the gain unit's
+(``u_gain_calc.difference`` to ``product``, -256.0 ps). But the 128
+registers' inputs now cross the die from the macros: the global route
+left 283 gcells of overflow (M2 79, M3 32, M4 41, M5 7, M6 117, M7 7)
+against run H's 33, with 17.47% of the routing resource used against
+15.87%. Run B was not routed in detail: with 283 gcells of overflow its detailed
+route would not have started from a clean global route. Its congestion
+map (``runs/awb_top_congestion_run_b.png``) shows the band along the
+partitions' north edge and the south margin loaded across the die.
+
+Run D takes the other half of the same idea (``make AWB_TABLE_READ=2``):
+the registers and the data multiplexer stay beside the macros, and only
+the cells that the acknowledge drives (the gating of the read data by
+``table_done``, 244 cells) and the buffer trees that end on them (28) move
+onto ``s_axil_rdata``, so that the acknowledge no longer crosses the die
+while the read data crosses once, as two wires a bit into the gating
+cells where run H had one. Run D ran with seven threads from the same
+floorplan:
+
+===============================  ==============  ==============  ==============
+Stage, SS                        Run H           Run B           Run D
+===============================  ==============  ==============  ==============
+Tree stage, end                  -195.8 ps       -213.9 ps       -248.3 ps
+Global route, slow session       -766.0 to       -440.6 to       -294.6 to
+                                 -342.0 ps       -149.9 ps       -190.6 ps
+Global route, end of stage       -342.4 ps       -256.0 ps       -217.2 ps
+Global route overflow            33 gcells       283 gcells      1 gcell (M6)
+===============================  ==============  ==============  ==============
+
+Run D's global route has one gcell of overflow (M6), the fewest of the
+top since the floorplan rework, and its setup at the end of global
+routing (-217.2 ps) is the best of this pass (E3: -235.1 ps). Its tree
+stage ended 52.5 ps worse than run H's. RUN_D_STATUS
+
+The script's own checks were seen to fail on bad inputs, in probes: on
+the partition's placed database (no table registers), and on run H's
+placement with one ``tbl_rdata`` register given an extra load::
+
+   [ERROR FLW-0914] table_read: 0 tbl_rdata and 0 s_axil_rdata registers found, 128 and 32 expected
+   [ERROR FLW-0915] table_read: 127 of 128 tbl_rdata registers reach only s_axil_rdata
+
+and, for run D's mode, on run H's placement with the acknowledge register
+renamed, and with its output disconnected::
+
+   [ERROR FLW-0917] table_read: 0 tbl_ack registers found, 1 expected
+   [ERROR FLW-0918] table_read: no cell driven by tbl_ack reaches only s_axil_rdata
+
+14. Next fixes
+==============
+
+- Place and route again with the files of the commit that records this
+  section: tap cells stay LOCKED through the tree and global-route stages
+  and FIRM in the round (section 12), and the round routes only the
+  touched nets where the incremental global route keeps the others' wires.
+- The table read (section 13): run B took it off the failing paths but
+  raised the global route's overflow from 33 to 283 gcells; run D keeps
+  the registers beside the macros and moves only the gating by the
+  acknowledge. The crossing of the read data must be routed without
+  overflow before either is used by default.
+- The round's three whole-top routes cost 79 minutes; with the
+  incremental route (12.1 minutes with four threads on run H's database)
+  the next round's later sessions should take a fraction of that.
+- Clock skew between the gain unit and the gain registers, the port
+  registers' spread after routing and the clock-pin slew, as in section
+  10, with run H's figures from section 12.

@@ -82,6 +82,12 @@ global rt., run E3      awb_top    6f619ca  global rt.  -235.1    n/a       -0.6
 detail rt., run E3      awb_top    6f619ca  detail rt.  -430.3    n/a       -75.8   32        0    75,962  awb_top_sixth_pass.rst
 routed, E2, no round    awb_top    437fee0  sign-off    -473.1    n/a       -122.4  30        2    75,962  awb_top_sixth_pass.rst
 routed, E3, no round    awb_top    6f619ca  sign-off    -322.7    n/a       -136.9  32        0    75,962  awb_top_sixth_pass.rst
+global rt., run H       awb_top    3c1ec93  global rt.  -342.4    n/a       +14.0   33        n/a  75,962  awb_top_sixth_pass.rst
+detail rt., run H       awb_top    3c1ec93  detail rt.  -495.3    n/a       -75.0   33        0    75,962  awb_top_sixth_pass.rst
+round, run H            awb_top    2f80643  round       -457.7    n/a       -34.7   33        0    75,962  awb_top_sixth_pass.rst
+sign-off, run H         awb_top    2f80643  sign-off    -370.0    -40,180   -170.4  33        0    75,962  awb_top_sixth_pass.rst
+global rt., run B       awb_top    41d6c51  global rt.  -256.0    n/a       +24.0   283       n/a  75,962  awb_top_sixth_pass.rst
+global rt., run D       awb_top    (work)   global rt.  -217.2    n/a       +21.4   1         n/a  75,962  awb_top_sixth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -9,7 +9,7 @@ filter by 2D FFT, adds a bias map, finds the gray point and sends smoothed
 gains per pipe. Configuration is over AXI4-Lite, and MBIST of all 38 SRAM
 macros runs through an IEEE 1149.1 TAP. The target is ASAP7 at 1.125 GHz.
 
-![awb_top after detailed routing, run E3 (files of 6f619ca), before the last-violation round](runs/awb_top_route.png)
+![awb_top after the last-violation round, run H (make final-top, files of 2f80643)](runs/awb_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -47,19 +47,27 @@ routed database or sign-off run.
 
 A sixth pass (`runs/awb_top_sixth_pass.rst`) routed that layout. The
 partition edge keep-outs now end on the global router's gcell grid, with
-V6 and M7 blocked over them (6f619ca): run E3's detailed route of the top
-has no violation, against six at c1579d7. The last-violation round
-applies the project's dont-use list except the kit's hold buffers and no
-longer stops on held nets. Run E3's routed database, signed off before
-the round (the round's routing of its repaired nets was stopped unfinished
-on both routed databases of the pass), reads setup
--322.7 ps at SS (the AXI4-Lite table read), output setup -222.7 ps
-against -836.5 ps, hold -136.9 ps at FF, port-register skew 73.9 ps, and
-fails the grid and IR checks because the 260 gain branch buffers' supply
-pins were never tied; `flow/awb_top/gain_branch.tcl` ties them from
-2e9e2ba, which no layout has been placed with yet. The figures in the
-table below remain those of the fourth pass, the last layout signed off
-through the round, except where a row names the sixth pass.
+V6 and M7 blocked over them (6f619ca), and the gain branch buffers are
+tied to the supplies (2e9e2ba). The last-violation round routes the top
+again from the kept guides where the incremental global route has taken
+the wires off the untouched nets (2f80643). Run H, built by `make
+route-top final-top` through the whole round, is the first layout of the
+pass signed off after the round (`signoff run signoff/awb_top.toml
+--record`, figures in `runs/signoff.csv`): `SIGNOFF FAIL`, with routing
+clean (0 violations; its pending row is removed), grid, IR, DRC, LVS,
+equivalence, gate simulation, mutants and the level checks passing,
+setup -370.0 ps at SS (the AXI4-Lite table read), output setup -268.0 ps,
+hold -170.4 ps at SS on the scan inputs' SI paths, port-register skew
+70.7 ps, and one new failure: 56 cells over 30 um from a tap, because the
+round moved 70 tap cells that the tree stage had left movable. The flow
+now keeps the taps fixed (section 12 of the record); no layout has been
+built with that yet. Two placements of the table read's cells beside the
+AXI4-Lite read data (`make AWB_TABLE_READ=1` or `2`, off by default) were
+judged at global route: run B fixed the path but left 283 gcells of
+overflow, run D left one gcell and -217.2 ps, the best global route of the
+pass; neither is signed off. The table below gives run H's figures where a
+row names it, and the fourth pass's (the last layout signed off with
+hold met) elsewhere.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,8 +78,16 @@ through the round, except where a row names the sixth pass.
 | Core clock, top, signed off | slack >= 0, every mode and corner | setup -488.4 ps (func SS, 206 endpoints), output setup -836.5 ps (`gain2_data[47]`), hold +8.6 ps, met (open) | `signoff run signoff/awb_top.toml --record` at c1579d7 |
 | Flat timing, both levels | slack >= 0 | setup -844.2 ps SS, -259.8 ps FF; hold +12.7 ps SS, +8.6 ps FF; no warning (open) | `make flat-timing` at c1579d7 |
 | Routing, top | signals on M2 to M7, no violation | none above M7, 6 violations: 4 M4 spacing at stacked-macro abutments, 2 M6 shorts at the edge of `u_stats3` (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
-| Routing, top, sixth pass | signals on M2 to M7, no violation | 0 violations after detailed routing, before the last-violation round (open until judged after it) | sign-off command on run E3's route, files of 6f619ca |
-| Core clock, top, routed, sixth pass | slack >= 0, every mode and corner | setup -322.7 ps (func SS, 554 endpoints), output setup -222.7 ps (`gain2_data[35]`), hold -136.9 ps at FF before the round (open) | sign-off command on run E3's route, files of 6f619ca |
+| Routing, top, run H | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round (closed) | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Core clock, top, run H | slack >= 0, every mode and corner | setup -370.0 ps (func SS, 636 endpoints; the table read), -172.1 ps TT, -61.1 ps FF; output setup -268.0 ps (`gain2_data[1]`); hold -170.4 ps SS, -123.0 ps FF on the scan inputs' SI paths (open) | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Flat timing, run H | slack >= 0 | setup -369.9 ps SS, -61.1 ps FF; hold -181.3 ps SS, -140.2 ps FF; no warning (open) | `scripts/flat_timing.sh` on run H's sign-off outputs |
+| Static IR drop, top share, run H | <= 2.0% | 1.83% VDD, 1.54% VSS | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Port-register skew, top, run H | within 44.4 ps of the mean | 70.7 ps at SS, 83 of 135 over; cfg_clk 89.8 ps against 88.9 ps (open) | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Clock-pin slew at TT, top, run H | <= 60 ps | 213.6 ps on 2 pins (open) | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Pin slew and capacitance, top, run H | <= 320 ps, Liberty limits | 328 pins over 320 ps at SS (worst 586.8 ps), none over a capacitance limit (open) | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Tap distance, top, run H | <= 30 um | 37.4 um, 56 cells (open; the flow now keeps the tap cells fixed, and no layout has been built with that yet) | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
+| Port-register spreads, top, run H | 27 ps (gain, AXI4-Lite, MBIST) | gain2 43.7 ps, AXI4-Lite 122.1 ps at SS (open); gain0, gain1, gain3, MBIST pass | `scripts/check_level.tcl` on run H |
+| Power at the workload, top, run H | estimate | 86.13 mW | `signoff run signoff/awb_top.toml --record` on run H, files of 2f80643 |
 | Static IR drop, top share | <= 2.0% | 1.57% VDD, 1.84% VSS | `signoff run signoff/awb_top.toml` at c1579d7 |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
 | Port-register skew, top | within 44.4 ps of the mean | 162.3 ps at SS, 66 of 135 over (open) | `signoff run signoff/awb_top.toml` at c1579d7 |
@@ -98,32 +114,32 @@ through the round, except where a row names the sixth pass.
 What is closed: specification and reference models, RTL (frozen at
 ae7ba3f), both testbenches with their mutant and coverage bars, constraints
 for `func`, `shift` and `mbist` at both levels, the partition through
-sign-off, and for the top: the floorplan from the data flow with no global
-overflow, hold in every mode and corner, the repair after global routing
-and the last-violation round inside `make final-top`, IR drop, DRC, LVS,
-gatesim, equivalence, flat-timing constraints without warnings, the TAP
-and MBIST netlist simulations, the chain and TAP instruction lists in
-`handoff/`, and `make handoff` for the views.
+sign-off, and for the top: the floorplan from the data flow, the repair
+after global routing and the last-violation round inside `make
+final-top`, detailed routing with no violation after the round (run H),
+the grid and IR drop, DRC, LVS, gatesim, equivalence, flat-timing
+constraints without warnings, the TAP and MBIST netlist simulations (on
+the c1579d7 netlists), the chain and TAP instruction lists in `handoff/`
+(the chain list regenerated from run H's netlists), and `make handoff` for
+the views.
 
-What is open stands in `signoff/pending` with its figure and in section 10
-of the fourth-pass record: setup at SS and the output setup of the gain
-registers (their port nets also carry the AXI4-Lite read-back), the
-port-register skew and one clock pin's slew, pin slew, six routing
-violations at the stacked macros' abutments and the edge of `u_stats3`,
-flat setup, and the level checks' port-register spreads of gain1,
-AXI4-Lite and MBIST (the scan and TAP groups pass the bars derived for
-them in the specification, section 2.1). The fifth pass's next fixes are
-in section 9 of its record, and the sixth pass's in section 10 of its
-record: a new placement with the branch buffers tied to the supplies, the
-table read, a clock tree for the gain unit, the port-register balance on
-routed parasitics, and the hold stage's cells outside the dont-use list
-(HB4xp67 and fractional-drive cells, 2,253 hold buffers in the fifth
-pass's run C; applying the list there cost setup and was not kept). The TAP and MBIST
-simulations ran without SDF delays (`runs/netlist_sim.rst`). The
-integration notes give the ee172f2 layout's insertion delays and view
-comparison, which the figures of a signed-off layout must replace. No
-`make signoff` run from a clean checkout has been made, and release 1.0 is
-not made.
+What is open stands in `signoff/pending` with run H's figures and in
+section 14 of the sixth-pass record: setup at SS, led by the AXI4-Lite
+table read, which crosses the die twice (runs B and D move its cells
+beside the read data, behind `AWB_TABLE_READ`, off by default); the
+output setup of the gain registers; hold on the scan inputs' SI paths
+(-170.4 ps at SS, where the round's guard held nets for setup); the
+port-register skew, the cfg_clk port registers and two clock pins' slew;
+pin slew; the tap distance (fixed in the flow, not yet rebuilt); flat
+setup and hold; and the level checks' port-register spreads of gain2 and
+AXI4-Lite (the scan and TAP groups pass the bars derived for them in the
+specification, section 2.1). Setup at SS has been attempted in the third
+to sixth passes (records named in `signoff/pending`) without closing. The
+TAP and MBIST simulations ran without SDF delays (`runs/netlist_sim.rst`)
+and were not rerun on run H. The integration notes give the ee172f2
+layout's insertion delays and view comparison, which the figures of a
+signed-off layout must replace. No `make signoff` run from a clean
+checkout has been made, and release 1.0 is not made.
 
 ## Tools
 
@@ -166,6 +182,12 @@ placed partition and on the top's synthesized netlist. The last line is
 
 `make final-top` runs the top's last-violation round on the routed
 database (`flow/awb_top/eco.tcl`, `make eco-top`) before the final stage.
+
+`make AWB_TABLE_READ=1 place-top` (or `2`) places the table read's cells
+beside the AXI4-Lite read data (`flow/awb_top/table_read.tcl`): 1 moves
+the 128 table registers with the read multiplexer, 2 only the gating by
+the acknowledge. It is off by default; runs B and D of the sixth pass used
+it, and their results are in section 13 of that record.
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
