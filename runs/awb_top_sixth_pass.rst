@@ -641,7 +641,9 @@ Global route overflow            33 gcells       283 gcells      1 gcell (M6)
 Run D's global route has one gcell of overflow (M6), the fewest of the
 top since the floorplan rework, and its setup at the end of global
 routing (-217.2 ps) is the best of this pass (E3: -235.1 ps). Its tree
-stage ended 52.5 ps worse than run H's. RUN_D_STATUS
+stage ended 52.5 ps worse than run H's. Run D was then routed in detail
+and taken through the round of 543a959; its results are
+not in this record.
 
 The script's own checks were seen to fail on bad inputs, in probes: on
 the partition's placed database (no table registers), and on run H's
