@@ -554,7 +554,12 @@ Utilization, SLVT, chains                   pass (56.0%, 12.3 / 14.5 /   pass
                                             13.3%, 0.35%)
 ==========================================  ===========================  ===========================
 
-The flat runs had no warning and no unannotated net. Against the fourth
+The TAP and MBIST netlist simulations ran on run H's final netlists
+(``scripts/tap_sim.sh`` and ``scripts/mbist_sim.sh``, zero delay, as in
+``runs/netlist_sim.rst``): ``TAP SIM PASS`` (56 checks over 1,732 TCK and
+38,966 core cycles) and ``MBIST SIM PASS`` (86 checks, 2,556 core cycles
+a run); the TAP instruction list in ``handoff/`` was regenerated from
+them and changed only in its netlist hash. The flat runs had no warning and no unannotated net. Against the fourth
 pass (section 1 of the fifth-pass record), gain1 and MBIST now pass and
 AXI4-Lite is worse (80.1 to 122.1 ps at SS).
 

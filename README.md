@@ -108,8 +108,8 @@ hold met) elsewhere.
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
 | Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` at c1579d7 |
 | Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` at c1579d7 |
-| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001) | `scripts/tap_sim.sh` at c1579d7 |
-| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles | `scripts/mbist_sim.sh` at c1579d7 |
+| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` on run H's netlists (files of 2f80643) |
+| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles, 86 checks | `scripts/mbist_sim.sh` on run H's netlists (files of 2f80643) |
 
 What is closed: specification and reference models, RTL (frozen at
 ae7ba3f), both testbenches with their mutant and coverage bars, constraints
@@ -119,9 +119,8 @@ after global routing and the last-violation round inside `make
 final-top`, detailed routing with no violation after the round (run H),
 the grid and IR drop, DRC, LVS, gatesim, equivalence, flat-timing
 constraints without warnings, the TAP and MBIST netlist simulations (on
-the c1579d7 netlists), the chain and TAP instruction lists in `handoff/`
-(the chain list regenerated from run H's netlists), and `make handoff` for
-the views.
+run H's netlists), the chain and TAP instruction lists in `handoff/`
+(regenerated from run H's netlists), and `make handoff` for the views.
 
 What is open stands in `signoff/pending` with run H's figures and in
 section 14 of the sixth-pass record: setup at SS, led by the AXI4-Lite
@@ -135,8 +134,8 @@ setup and hold; and the level checks' port-register spreads of gain2 and
 AXI4-Lite (the scan and TAP groups pass the bars derived for them in the
 specification, section 2.1). Setup at SS has been attempted in the third
 to sixth passes (records named in `signoff/pending`) without closing. The
-TAP and MBIST simulations ran without SDF delays (`runs/netlist_sim.rst`)
-and were not rerun on run H. The integration notes give the ee172f2
+TAP and MBIST simulations ran without SDF delays (`runs/netlist_sim.rst`).
+The integration notes give the ee172f2
 layout's insertion delays and view comparison, which the figures of a
 signed-off layout must replace. No `make signoff` run from a clean
 checkout has been made, and release 1.0 is not made.
