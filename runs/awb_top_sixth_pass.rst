@@ -631,7 +631,9 @@ the cells that the acknowledge drives (the gating of the read data by
 onto ``s_axil_rdata``, so that the acknowledge no longer crosses the die
 while the read data crosses once, as two wires a bit into the gating
 cells where run H had one. Run D ran with seven threads from the same
-floorplan:
+floorplan, with the files of 41d6c51 and the mode-2 part of
+``table_read.tcl`` as 543a959 commits it (its tree and global-route
+stages therefore still released the tap cells, section 12):
 
 ===============================  ==============  ==============  ==============
 Stage, SS                        Run H           Run B           Run D
@@ -647,8 +649,18 @@ Run D's global route has one gcell of overflow (M6), the fewest of the
 top since the floorplan rework, and its setup at the end of global
 routing (-217.2 ps) is the best of this pass (E3: -235.1 ps). Its tree
 stage ended 52.5 ps worse than run H's. Run D was then routed in detail
-and taken through the round of 543a959; its results are
-not in this record.
+(``make AWB_TABLE_READ=2 final-top``, eight threads, with the round of
+543a959 to follow). Its detailed route went from 22,637 violations after
+the first iteration (run H: 17,150) to 509 after the eighth, 95 after the
+13th and 36 after the 16th, each of the last iterations taking six to
+eight minutes on one thread's worth of tiles, and was stopped there after
+about 62 minutes for the end of the session, before the round. The
+report of its 15th iteration puts the violations (M2 to M6 shorts,
+spacing and end-of-line) in one pinch at x 278 to 283 um, y 151 to
+157 um: the north-east corner of ``u_stats3`` beside the south-west corner
+of ``u_fft_buf0`` and the partition edge keep-out, where its global route
+had its one gcell of overflow. Run D is therefore not routed and not
+signed off.
 
 The script's own checks were seen to fail on bad inputs, in probes: on
 the partition's placed database (no table registers), and on run H's
@@ -671,10 +683,12 @@ renamed, and with its output disconnected::
   and FIRM in the round (section 12), and the round routes only the
   touched nets where the incremental global route keeps the others' wires.
 - The table read (section 13): run B took it off the failing paths but
-  raised the global route's overflow from 33 to 283 gcells; run D keeps
-  the registers beside the macros and moves only the gating by the
-  acknowledge. The crossing of the read data must be routed without
-  overflow before either is used by default.
+  raised the global route's overflow from 33 to 283 gcells; run D (only
+  the gating by the acknowledge moved) routed globally with one gcell of
+  overflow and -217.2 ps, but its detailed route stalled at 36 violations
+  in the pinch between ``u_stats3`` and ``u_fft_buf0``. Relieve that
+  corner (a placement blockage or a wider keep-out there) and route run D
+  again before either mode is used by default.
 - The round's three whole-top routes cost 79 minutes; with the
   incremental route (12.1 minutes with four threads on run H's database)
   the next round's later sessions should take a fraction of that.

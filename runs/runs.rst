@@ -88,6 +88,7 @@ round, run H            awb_top    2f80643  round       -457.7    n/a       -34.
 sign-off, run H         awb_top    2f80643  sign-off    -370.0    -40,180   -170.4  33        0    75,962  awb_top_sixth_pass.rst
 global rt., run B       awb_top    41d6c51  global rt.  -256.0    n/a       +24.0   283       n/a  75,962  awb_top_sixth_pass.rst
 global rt., run D       awb_top    (work)   global rt.  -217.2    n/a       +21.4   1         n/a  75,962  awb_top_sixth_pass.rst
+detail rt., run D       awb_top    (work)   detail rt.  n/a       n/a       n/a     1         36   75,962  awb_top_sixth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

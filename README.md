@@ -65,7 +65,9 @@ built with that yet. Two placements of the table read's cells beside the
 AXI4-Lite read data (`make AWB_TABLE_READ=1` or `2`, off by default) were
 judged at global route: run B fixed the path but left 283 gcells of
 overflow, run D left one gcell and -217.2 ps, the best global route of the
-pass; neither is signed off. The table below gives run H's figures where a
+pass, but its detailed route stalled at 36 violations in the corner
+between `u_stats3` and `u_fft_buf0` and was stopped; neither is signed
+off. The table below gives run H's figures where a
 row names it, and the fourth pass's (the last layout signed off with
 hold met) elsewhere.
 
