@@ -653,8 +653,8 @@ stage ended 52.5 ps worse than run H's. Run D was then routed in detail
 543a959 to follow). Its detailed route went from 22,637 violations after
 the first iteration (run H: 17,150) to 509 after the eighth, 95 after the
 13th and 36 after the 16th, each of the last iterations taking six to
-eight minutes on one thread's worth of tiles, and was stopped there after
-about 62 minutes, before the round, as it was not converging. The
+eight minutes on one thread's worth of tiles for a few violations less,
+and was stopped there after about 62 minutes, before the round. The
 report of its 15th iteration puts the violations (M2 to M6 shorts,
 spacing and end-of-line) in one pinch at x 278 to 283 um, y 151 to
 157 um: the north-east corner of ``u_stats3`` beside the south-west corner
