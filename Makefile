@@ -352,6 +352,8 @@ print-top-synth-netlist:
 # make signoff runs the sign-off command on both levels, then the project's
 # own scripts on the final netlists, and fails at the end if any step failed.
 SIGNOFF_OUT   := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--record makes the sign-off steps write runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 FINAL_stats   := $(RESULTS_stats)/6_final.v
 FINAL_top     := $(RESULTS_top)/6_final.v
 SIGNOFF_STEPS := signoff-stats signoff-top flat-timing chain-lists scan-sim reset-xsim tap-sim mbist-sim tap-list \
@@ -367,10 +369,10 @@ signoff:
 	[ -z "$$failed" ]
 
 signoff-stats: final-stats macro-views
-	signoff run signoff/awb_stats.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/awb_stats
+	signoff run signoff/awb_stats.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/awb_stats
 
 signoff-top: final-top views-stats macro-views
-	signoff run signoff/awb_top.toml -D build=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/awb_top
+	signoff run signoff/awb_top.toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/awb_top
 
 # Flat timing reads the layouts and parasitics that sign-off extracted.
 flat-timing:
