@@ -63,11 +63,8 @@ if { ![info exists ::env(DONT_USE_CELLS)] || [string trim $::env(DONT_USE_CELLS)
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
 
 # Parasitics of the routed database. The kit has one rule set, so every
 # corner reads the same SPEF.
@@ -85,6 +82,18 @@ if { ![file readable $spef] } {
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+
+# Constraints after the parasitics, in sign-off's order
+# at_mean_arrival (the sign-off tool's port budgets) takes as each port's
+# reference the register clock pin nearest the mean arrival of the
+# parasitics loaded when the SDC is read. Read before the SPEF, it took
+# u_search.u_mbist128.expect_pipe, 280 ps after the mean at SS with the
+# SPEF, and the round timed the ports against it: on run H's final
+# database gain2_data[1] read +29.3 ps against -268.0 ps at sign-off, and
+# the scan_in hold paths +32.5 ps against -170.4 ps (runs/awb_top_sixth_pass.rst).
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
+set_propagated_clock [all_clocks]
 
 if { $scope eq "core" } {
   set_false_path -hold -from [all_inputs -no_clocks]

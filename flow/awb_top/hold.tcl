@@ -45,16 +45,6 @@ if { $corner eq "both" } {
 }
 read_db $::env(HOLD_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
-if { $corner eq "both" } {
-  set_false_path -hold -from [all_inputs -no_clocks]
-  set_false_path -hold -to [all_outputs]
-  if { $mode ne "shift" } {
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-  }
-}
 source $::env(LAYER_PARASITICS_FILE)
 set parasitics placement
 if { [info exists ::env(HOLD_PARASITICS)] && $::env(HOLD_PARASITICS) ne "" } {
@@ -71,6 +61,20 @@ if { $parasitics eq "global_routing" } {
   source $::env(FASTROUTE_TCL)
 }
 estimate_parasitics -$parasitics
+
+# Constraints after the parasitics, in sign-off's order: at_mean_arrival
+# takes each port's reference pin from the latencies that it sees when the
+# SDC is read (eco.tcl has the figures).
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_HOME)/constraints/awb_top/$mode.sdc
+if { $corner eq "both" } {
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+  if { $mode ne "shift" } {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  }
+}
 
 utl::info FLW 990 [format "hold: %s %s before, setup %.1f ps, hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]

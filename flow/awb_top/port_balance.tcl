@@ -46,10 +46,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_HOME)/constraints/awb_top/func.sdc
+# Constraints after the parasitics, in sign-off's order: at_mean_arrival
+# takes each port's reference pin from the latencies that it sees when the
+# SDC is read (eco.tcl has the figures).
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_HOME)/constraints/awb_top/func.sdc
 
 set period [get_property [get_clocks core_clk] period]
 set limit  [expr { 0.05 * $period }]
