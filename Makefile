@@ -199,25 +199,28 @@ endef
 
 # Last-violation round of the top
 # The routed top is extracted and repaired one mode a session (eco.tcl):
-# first with both corners loaded (core scope), then at FF alone for the
-# hold of the ports and the crossings between core_clk and cfg_clk (edge
-# scope). A session with no violation leaves the database as it is; one
+# first with both corners loaded (core scope), then at SS and at FF alone,
+# one corner a session, for the hold of the ports and the crossings between
+# core_clk and cfg_clk (edge scope; on run H's layout sign-off found these
+# worse at SS than at FF). A session with no violation leaves the database
+# as it is; one
 # with a repair routes the touched nets again. The round starts from the
 # routed database that the route stage kept, so it repeats when only
 # eco.tcl changes. Each session runs twice, once to extract and once to
 # repair on the SPEF, since extraction and detailed routing must not share
 # a session (runs/awb_top_third_pass.rst, section 6).
-ECO_SESSIONS := func:core func:edge shift:core shift:edge
+ECO_SESSIONS := func:core func:edge:slow func:edge:fast shift:core shift:edge:slow shift:edge:fast
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl,))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl,$(ECO_SESSIONS)))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \
 	  RUN_SCRIPT=$(CURDIR)/flow/awb_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(session))_$(step) ECO_DB=$(RESULTS_top)/5_route.odb \
 	  ECO_MODE=$(word 1,$(subst :, ,$(session))) ECO_SCOPE=$(word 2,$(subst :, ,$(session))) \
+	  ECO_CORNER=$(word 3,$(subst :, ,$(session))) \
 	  ECO_STEP=$(step) run && )) true
 	cp $(RESULTS_top)/5_route.odb $(WORK_top)/eco.odb
 	cp $< $@

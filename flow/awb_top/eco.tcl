@@ -23,8 +23,10 @@
 # in view and hold is repaired without breaking setup at either corner. As
 # in the tree stage, hold between core_clk and cfg_clk and at the ports is
 # cut there, since their clock latencies mix between corners (clock.tcl).
-# ECO_SCOPE = edge then repairs the rest of hold at FF alone, as sign-off
-# times it. Both leave alone the nets of a hold path that lack the setup
+# ECO_SCOPE = edge then repairs the rest of hold at one corner alone
+# (ECO_CORNER), as sign-off times it: SS first, since the ports' and the
+# crossings' hold read worse there than at FF on run H (-170.4 against
+# -123.0 ps in func, -131.9 against -97.9 ps in shift), then FF. Both leave alone the nets of a hold path that lack the setup
 # margin at SS for its delay (setup_guard.tcl). The parasitics come
 # from the SPEF alone: with a placement estimate set first, the hold repair
 # stopped with EST-0104 (inconsistent parasitics state).
@@ -33,6 +35,7 @@
 #   ECO_MODE    func or shift
 #   ECO_STEP    extract or repair
 #   ECO_SCOPE   core or edge
+#   ECO_CORNER  slow or fast, for the edge scope
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set mode  $::env(ECO_MODE)
@@ -44,7 +47,16 @@ if { $step ni {extract repair} } {
 if { $scope ni {core edge} } {
   utl::error FLW 986 "eco: ECO_SCOPE must be core or edge, not $scope"
 }
-set corners [expr { $scope eq "core" ? {slow fast} : {fast} }]
+if { $scope eq "core" } {
+  set corners {slow fast}
+  set label core
+} else {
+  set corners [expr { [info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : "" }]
+  if { $corners ni {slow fast} } {
+    utl::error FLW 923 "eco: ECO_CORNER must be slow or fast for the edge scope, not '$corners'"
+  }
+  set label edge_$corners
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -68,12 +80,12 @@ source $::env(FASTROUTE_TCL)
 
 # Parasitics of the routed database. The kit has one rule set, so every
 # corner reads the same SPEF.
-set spef [file join $::env(RESULTS_DIR) 5_4_eco_${mode}_${scope}.spef]
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_${mode}_${label}.spef]
 if { $step eq "extract" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  utl::info FLW 988 "eco: $mode $scope extracted to [file tail $spef]"
+  utl::info FLW 988 "eco: $mode $label extracted to [file tail $spef]"
   exit
 }
 if { ![file readable $spef] } {
@@ -130,7 +142,7 @@ if { $scope eq "core" } {
   utl::info FLW 985 "eco: setup slack at SS of $count nets written"
 }
 if { $hold_before >= 0 && !$repair_setup } {
-  utl::info FLW 996 "eco: $mode $scope has no violation, database left as it is"
+  utl::info FLW 996 "eco: $mode $label has no violation, database left as it is"
   exit
 }
 
@@ -197,7 +209,7 @@ foreach inst [$block getInsts] {
     incr taps
   }
 }
-utl::info FLW 922 "eco: $mode $scope, $taps tap cells fixed"
+utl::info FLW 922 "eco: $mode $label, $taps tap cells fixed"
 
 set guides [guide_snapshot $block]
 set wired [dict create]
@@ -287,13 +299,13 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 997 "eco: $mode $scope, [llength $changed] cells new or resized, [dict size $touched] nets with new guides"
+utl::info FLW 997 "eco: $mode $label, [llength $changed] cells new or resized, [dict size $touched] nets with new guides"
 # The layout keeps a few gcells of overflow from its global route, so the
 # incremental route must accept it (GRT-0116 otherwise), as in the flow's
 # own route stage (route_pre.tcl).
 global_route -end_incremental -allow_congestion -resistance_aware
 set restored [guide_restore $block $guides $touched]
-utl::info FLW 994 "eco: $mode $scope, old guides put back on $restored nets"
+utl::info FLW 994 "eco: $mode $label, old guides put back on $restored nets"
 
 # ----------------------------------------------------------------------------
 # Route, fill and write
@@ -337,9 +349,9 @@ if { $lost > [dict size $wired] / 20 } {
       incr destroyed
     }
   }
-  utl::info FLW 984 "eco: $mode $scope, $lost untouched nets lost their wires in the incremental global route; wires of $destroyed more nets destroyed, the whole top routed again"
+  utl::info FLW 984 "eco: $mode $label, $lost untouched nets lost their wires in the incremental global route; wires of $destroyed more nets destroyed, the whole top routed again"
 } else {
-  utl::info FLW 984 "eco: $mode $scope, $lost untouched nets lost their wires; they and the [dict size $touched] touched nets are routed"
+  utl::info FLW 984 "eco: $mode $label, $lost untouched nets lost their wires; they and the [dict size $touched] touched nets are routed"
 }
 lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
@@ -349,13 +361,13 @@ if { [check_antennas] } {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_${scope}_antennas.log
 if { ![design_is_routed] } {
-  utl::error FLW 999 "eco: $mode $scope left unrouted nets"
+  utl::error FLW 999 "eco: $mode $label left unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 utl::info FLW 998 [format "eco: %s %s repaired, %d cells; the next session extracts the result" \
-  $mode $scope [llength [$block getInsts]]]
+  $mode $label [llength [$block getInsts]]]
 
 write_db $::env(ECO_DB)
