@@ -50,6 +50,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # -160.2 ps (runs/awb_top_fourth_pass.rst).
 export HOLD_SETUP_GUARD = 20
 
+# Slew margin of the design repair, in percent of the 320 ps limit. On run
+# H sign-off found 328 pins over the limit at SS, on 173 nets. At the end
+# of the global-route stage 28 of those nets were over it, 102 read 240 to
+# 320 ps and the rest less (runs/awb_top_seventh_pass.rst): the routed
+# wires slow the edges by a fifth or more. The repair aims at 240 ps.
+export SLEW_MARGIN = 25
+
 # Moves of the setup repair in the hold stage's slow functional session
 export HOLD_SETUP_MOVES = 800
 

@@ -119,6 +119,11 @@ if { $corner eq "slow" && $mode eq "func" } {
   } else {
     repair_timing_helper -setup -max_iterations $::env(HOLD_SETUP_MOVES)
   }
+  # The design repair runs again after the setup repair, whose moves
+  # change the drivers and loads that it sized for: on run H the wire
+  # buffer wire21887 drove a net at 510.5 ps at SS at the end of the
+  # global-route stage (runs/awb_top_seventh_pass.rst).
+  repair_design_helper
   utl::info FLW 980 [format "hold: %s %s setup repaired, setup %.1f ps" $mode $corner [sta::worst_slack -max]]
 }
 
