@@ -361,8 +361,8 @@ route showed. Each change is listed below with the run that judges it
 |     | route met 33,967 violations.   |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | 20  | The tree stage's scripts       | The scripts release only what they   | Probe on E3's route: 0 of 6,567    |
-|     | released every LOCKED cell, so | locked; the round fixes the tap      | moved (68 before). Open until a    |
-|     | the tap cells became movable   | cells before its repairs (section    | layout is built with it.           |
+|     | released every LOCKED cell, so | locked; the round fixes the tap      | moved (68 before). Release build:  |
+|     | the tap cells became movable   | cells before its repairs (section    | tap distance met. Closed.          |
 |     | and the round moved 70 of them | 12).                                 |                                    |
 |     | (56 cells over 30 um from a    |                                      |                                    |
 |     | tap).                          |                                      |                                    |
@@ -373,4 +373,34 @@ route showed. Each change is listed below with the run that judges it
 |     | the acknowledge and            | beside s_axil_rdata, off by default  | route. Open.                       |
 |     | s_axil_rdata by the west       | (section 13).                        |                                    |
 |     | ports.                         |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+
+7 Seventh pass
+==============
+
+The seventh pass changed the repair stages and built the release layout
+(Aoraki-AWB run record of the seventh pass; Aoraki-AWB release 1.0).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 22  | The repair stages read the SDC | hold.tcl, port_balance.tcl and       | Release build: output setup met    |
+|     | before the parasitics, so the  | eco.tcl read it after the            | (run H -268.0 ps), hold in func    |
+|     | port budgets counted from a    | parasitics, as sign-off does         | -9.6 ps at SS (run H -170.4 ps).   |
+|     | register 278 ps after the mean | (section 2).                         | Closed for the port reference.     |
+|     | at SS (probe on run H).        |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 23  | The round repaired the ports'  | Edge sessions at SS and then at FF,  | Round on run H's route: SS hold    |
+|     | and crossings' hold at FF      | one corner each (section 3).         | -175.7 to +11.4 ps before routing. |
+|     | alone; sign-off found them     |                                      | Release build: -9.6 ps at SS, held |
+|     | worse at SS.                   |                                      | nets remain. Open.                 |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 24  | 328 pins over 320 ps after     | Design repair with a 25% slew        | Release build: 33 pins at SS, led  |
+|     | routing; the repair sized on   | margin, and again after the setup    | by cfg_clk leaf buffer inputs.     |
+|     | global-route parasitics and    | repair (section 4).                  | Open.                              |
+|     | before the setup repair.       |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 25  | Run D's detailed route stalled | West stack one row halo further east | Runs J and J2: no overflow at the  |
+|     | in the 3.6 um between          | (section 5), not committed.          | corner, but 304 and 476 gcells in  |
+|     | ``u_stats3`` and FFT buffer 0. |                                      | the south margin. Open.            |
 +-----+--------------------------------+--------------------------------------+------------------------------------+

@@ -89,6 +89,15 @@ sign-off, run H         awb_top    2f80643  sign-off    -370.0    -40,180   -170
 global rt., run B       awb_top    41d6c51  global rt.  -256.0    n/a       +24.0   283       n/a  75,962  awb_top_sixth_pass.rst
 global rt., run D       awb_top    (work)   global rt.  -217.2    n/a       +21.4   1         n/a  75,962  awb_top_sixth_pass.rst
 detail rt., run D       awb_top    (work)   detail rt.  n/a       n/a       n/a     1         36   75,962  awb_top_sixth_pass.rst
+round on run H, new     awb_top    259d139  round       -368.7    n/a       -43.4   33        0    75,962  awb_top_seventh_pass.rst
+global rt., run J       awb_top    (work)   global rt.  -170.6    n/a       +10.0   304       n/a  75,962  awb_top_seventh_pass.rst
+global rt., run J2      awb_top    (work)   global rt.  -275.0    n/a       n/a     476       n/a  75,962  awb_top_seventh_pass.rst
+sign-off, release       awb_stats  a45fb8d  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.0.rst
+global rt., release     awb_top    a45fb8d  global rt.  -346.3    n/a       +1.1    68        n/a  75,962  awb_top_seventh_pass.rst
+detail rt., release     awb_top    a45fb8d  detail rt.  -299.3    n/a       -90.2   68        0    75,962  awb_top_seventh_pass.rst
+round, release          awb_top    a45fb8d  round       -288.6    n/a       -39.8   68        0    75,962  awb_top_seventh_pass.rst
+sign-off, release       awb_top    a45fb8d  sign-off    -286.6    -20,130   -71.6   68        0    75,962  release_1.0.rst
+flat timing, release    both       a45fb8d  sign-off    -286.6    -20,308   -39.8   n/a       n/a  75,962  release_1.0.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that
