@@ -193,3 +193,51 @@ handoff-views`` built every view of both levels in 4.0 minutes with four
 threads; the top's three SPEF files are 74.5 MB each and its GDS 92.0 MB.
 The Liberty comparison with flat timing above was not repeated on that
 layout.
+
+7. Views of release 1.0
+=======================
+
+``make handoff NUM_CORES=4`` ran in the release build after ``make
+signoff`` (``runs/release_1.0.rst``) and built every view of both levels
+in about 4.5 minutes (``make`` exit 0). Sizes in MB:
+
+====================  ==========  ==========
+File                  awb_stats   awb_top
+====================  ==========  ==========
+LEVEL.gds             16.1        100.5
+LEVEL.lef             0.07        0.11
+LEVEL_SS/TT/FF.lib    0.35        0.47
+LEVEL.v               1.25        5.32
+LEVEL_physical.v      2.71        16.8
+LEVEL_SS/TT/FF.spef   15.9        85.3
+LEVEL_func.sdc        0.18        0.63
+LEVEL_shift.sdc       0.18        0.30
+LEVEL_mbist.sdc       0.18        0.63
+====================  ==========  ==========
+
+The top's SS and FF models were compared with flat timing of the release
+layout by the method of section 4 (the same probe script, with the
+release build's sign-off netlists and SPEFs, ``cfg_clk`` deleted, 21
+inputs and 15 outputs). Differences, the model's figure less the flat
+one, in ps:
+
+=============================  ================  ================  ================  ================
+Paths                          SS, bare          FF, bare          SS, sign-off      FF, sign-off
+=============================  ================  ================  ================  ================
+inputs to the top's registers  0.0               0.0               -83.0 to -6.1     -43.4 to -8.4
+pixel inputs, setup            +3.0 to +25.3     +0.7 to +11.9     -19.7 to +12.0    -14.7 to +0.4
+pixel inputs, hold             -24.1 to -4.9     -13.5 to -1.2     -93.4 to -71.6    -47.6 to -33.8
+pixel ready, out max           -26.5 to -24.1    -12.9 to -10.9    -110.9 to -108.8  -54.6 to -52.4
+other outputs, out max         -19.3 to +3.8     -8.9 to +2.4      -104.7 to -45.9   -56.7 to -24.3
+every output, out min          +3.9 to +54.2     +2.9 to +23.2     +13.3 to +65.4    +9.2 to +35.4
+=============================  ================  ================  ================  ================
+
+As on the ee172f2 layout, the paths inside the top agree exactly with the
+bare flat run, and the paths through a partition differ by the partition's
+ideal clock-pin slew in its scalar arcs (about 25 ps at SS, 12 ps at FF on
+``pix*_tready``). The output minimum, which the model gives as the latest
+arrival, is now 3 to 54 ps optimistic for the SoC's hold checks against
+up to 190 ps on ee172f2 at SS; the cause of that change was not traced.
+The sign-off columns differ further by the 5% derate and
+the BUFx2 drivers, which the model leaves to the SoC's own SDC. The TT
+models were not compared.

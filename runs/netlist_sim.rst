@@ -261,3 +261,22 @@ flat timing of this snapshot fails setup in the func and mbist modes by
   were held at 0.
 * The gains after MBIST. The frame stops after the histogram readout
   because no zone qualifies.
+
+6 Runs on the release 1.0 netlists
+==================================
+
+``make signoff`` in the release build (``runs/release_1.0.rst``) ran both
+simulations on that build's final netlists, in zero-delay mode:
+
+- TAP: TAP SIM PASS, 56 checks over 1,732 TCK and 38,966 core cycles, TCK
+  rising in 16 of 16 phase bins of ``clk``; 445 s.
+- MBIST: MBIST SIM PASS, 60 checks over 1,593 TCK and 35,850 core cycles
+  on the kinds of macro (a stuck read bit in ``u_stats1.u_bank3``,
+  ``u_search.u_fft_buf2``, ``u_search.u_bias_ram`` and
+  ``u_search.u_filter_ram`` sets exactly that macro's fail bit; a clean run
+  after reset; a frame of 128 beats after MBIST, 512 histogram words read
+  against the model), and 86 checks over 1,529 TCK and 34,398 core cycles
+  on the order of the 38 fail bits; 121 TCK and 2,555 to 2,556 core cycles
+  a run.
+
+No SDF run was made on these netlists; the reason in section 4 stands.
