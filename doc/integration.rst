@@ -15,11 +15,14 @@ power grid. The ports and registers are given in the Aoraki-AWB Interface,
 and the function and floorplan in the Aoraki-AWB Specification.
 
 Measured figures name the run and commit that they come from. Top-level
-figures are from the layout of commit ee172f2 and its sign-off, recorded in
-the run records "awb_top: third pass, routed, with full sign-off runs",
-section 7, and "Hand-off views of the routed levels". That layout is not
-signed off, and figures of the final layout replace them. Partition figures
-are from the run record "awb_stats: sign-off record" (commit e636868).
+figures are from the layout of release 1.0 (``make signoff`` from a clean
+clone at a45fb8d) and its sign-off, recorded in the run records "Aoraki-AWB
+release 1.0" and "awb_top: seventh pass, port references and the release
+run", sections 6 and 7, unless a paragraph names another layout. That
+layout is not signed off (the top is SIGNOFF OPEN), so a signed-off
+layout's figures must replace them. Partition figures are from the run
+record "awb_stats: sign-off record" (commit e636868), which the release
+build repeated.
 
 2 Memory requirement
 ====================
@@ -121,23 +124,24 @@ and ``cfg_phase`` is not used.
 The clock arrival at the port registers of each clock, measured from the
 clock port with extracted parasitics, is listed below in ps. The port
 budgets of section 5 count from the mean. These figures are from the
-layout of commit ee172f2 (clocks check of its sign-off run), and figures
-of the final layout replace them.
+release 1.0 layout (clocks check of its sign-off run).
 
 ========== ========================== ======= ======= ======= ================
 Clock      Port registers             SS      TT      FF      Run
 ========== ========================== ======= ======= ======= ================
-core_clk   135, mean                  689.3   519.7   421.8   ee172f2 sign-off
-core_clk   135, latest                800.1   614.0   504.6   ee172f2 sign-off
-cfg_clk    105, mean                  561.7   419.6   338.8   ee172f2 sign-off
-tck        21, mean                   362.2   283.6   236.3   ee172f2 sign-off
-scan_clk   271, mean, mode shift      651.0   489.7   396.9   ee172f2 sign-off
+core_clk   135, mean                  664.6   490.5   390.4   release 1.0
+core_clk   135, latest                723.0   535.6   426.7   release 1.0
+cfg_clk    105, mean                  805.2   610.6   497.5   release 1.0
+tck        21, mean                   255.3   187.7   149.2   release 1.0
+scan_clk   271, mean, mode shift      706.9   526.6   422.6   release 1.0
 ========== ========================== ======= ======= ======= ================
 
 The specification holds every ``core_clk`` port register within 44.4 ps of
-the mean. On the ee172f2 layout 69 of the 135 miss that target. The latest
-are the gain registers of pipe 1, 110.7 ps after the mean at SS, and the
-gain outputs lose that time inside the block until the final layout.
+the mean. On the release 1.0 layout 83 of the 135 miss that target at SS
+and 10 at TT; none misses at FF. The latest is ``gain_valid[0]``'s
+register, 58.3 ps after the mean at SS, and the gain outputs lose that
+time inside the block until a signed-off layout. The ``cfg_clk`` port
+registers lie within 83.6 ps of their mean at SS, inside their 88.9 ps.
 
 5 Port budgets
 ==============
@@ -189,10 +193,11 @@ must allow for each.
    against every second rising edge of ``clk``, the edges on which its own
    AXI4-Lite clock rises.
 2. Each output carries only its latest arrival, so SoC hold checks on the
-   outputs need margin. Against flat timing of the ee172f2 layout they
-   came out 17 to 64 ps optimistic at FF and up to 190 ps at SS
-   (``pix0_tready``), and the pixel inputs asked up to 23 ps too little
-   hold.
+   outputs need margin. Against flat timing of the release 1.0 layout they
+   came out 3 to 23 ps optimistic at FF and up to 54 ps at SS
+   (``s_axil_rdata[0]``), and the pixel inputs asked up to 24 ps too
+   little hold (run record "Hand-off views of the routed levels",
+   section 7).
 3. The views carry no derate, so the SoC applies its own OCV. Sign-off
    applied 5%, and 10% on the SRAMs, whose figures are estimates.
 4. Liberty is written for mode func only. Shift and MBIST timing at the SoC
@@ -201,10 +206,10 @@ must allow for each.
 7 Power and IR drop
 ===================
 
-The block draws 84.0 mW at TT on the workload of four pipes accumulating
-while the top searches (sign-off of the ee172f2 layout), which is 120 mA
-in each rail at 0.70 V. The figure rests on the stated SRAM powers and is
-an estimate.
+The block draws 86.0 mW at TT on the workload of four pipes accumulating
+while the top searches (sign-off of the release 1.0 layout; 70.1 mW of it
+in the SRAMs, 7.4 mW in the clock trees), which is 123 mA in each rail at
+0.70 V. The figure rests on the stated SRAM powers and is an estimate.
 
 The bumps lie on a 50 um grid of 7 x 4 centred on the die, with VDD and
 VSS alternating as a checkerboard, so each rail has 14 bumps. The
@@ -216,18 +221,18 @@ exactly this grid.
 
 The 3% limit at 1.25 times the draw is 2.4% at the workload's own draw,
 shared between the levels because their drops add. The measured static
-drop of each rail is listed below, at the top from the ee172f2 sign-off
-and in the partition from its own sign-off at e636868.
+drop of each rail is listed below, at the top from the release 1.0
+sign-off and in the partition from its own sign-off at e636868.
 
 ====== ===== ========= ========= =======
 Rail   Bumps Top       Partition Sum
 ====== ===== ========= ========= =======
-VDD    14    1.13%     0.31%     1.44%
-VSS    14    1.93%     0.26%     2.19%
+VDD    14    1.79%     0.31%     2.10%
+VSS    14    1.52%     0.26%     1.78%
 Share        2.0%      0.4%      2.4%
 ====== ===== ========= ========= =======
 
-At 1.25 times the draw the sums are 1.80% and 2.74% against the 3% limit.
+At 1.25 times the draw the sums are 2.6% and 2.2% against the 3% limit.
 The drop of the bumps and package is not part of these figures.
 
 8 Resets
@@ -335,7 +340,7 @@ histograms of the previous one. With all four pipes ending together, the
 vertical blanking must be at least 211,000 core cycles (187.5 us) at the
 target search time of 14,000 cycles a zone, and 226,000 cycles (200.9 us)
 at the specification's limit of 15,000. The rule is derived in the
-Aoraki-AWB Specification, section 6. The top's testbench in the ee172f2
+Aoraki-AWB Specification, section 6. The top's testbench in the release 1.0
 sign-off run measured 12,243 cycles a zone (ZONE_CYCLES), but the gap
 between zones was not recorded, so the SoC should plan with the target.
 Frames that end while CTRL.hold is 1 wait, and later frames of that pipe
