@@ -293,9 +293,16 @@ by inputs of cfg_clk leaf buffers (``clkbuf_leaf_91_cfg_clk/A``, 384.4 ps).
   capacity must be relieved before the table read can be moved.
 - Hold in shift from the AXI4-Lite write inputs to D pins of
   ``u_axil_regs`` (-71.6 ps at FF): sign-off keeps a clocked port's hold
-  check with ``scan_en`` held high. The round's shift edge sessions must
-  time those checks as sign-off does, for instance with the case analysis
-  on ``scan_en`` lifted for the inputs' hold alone.
+  check through the mode's case analysis. A probe on the release build's
+  final database with sign-off's FF SPEF and the shift SDC found no path
+  from ``s_axil_wdata[0]`` and a worst hold of +8.2 ps; with the case
+  analysis on ``scan_en`` lifted, 4 SE pins at -20.0 ps and still no path
+  from the port; with ``scan_en`` and ``test_mode`` both lifted, -71.4 ps
+  at ``u_axil_regs.write_data[0]/D``, sign-off's path, among 331
+  violating endpoints, 66 of them from data ports and the rest SE pins
+  from ``scan_en``, which sign-off does not count. The round's shift edge
+  sessions must therefore lift both and repair only the paths from the
+  data ports (the SE pins' hold cut there, with its reason).
 - The ``core_clk`` port registers (58.3 ps at SS) and the gain2 and
   AXI4-Lite spreads: ``port_balance.tcl`` balances on placement
   parasitics, and the routed tree moves the registers again; a balance
