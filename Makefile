@@ -7,6 +7,12 @@ NUM_CORES  ?= 8
 BUILD      ?= $(CURDIR)/build
 PYTHON_EXE ?= python3
 export TMPDIR = /tmp
+# Placement of the table read at the top (flow/awb_top/gain_region.tcl):
+# 3 moves the acknowledge beside the read data's gating (table_ack.tcl);
+# 1 and 2 are the earlier trials of table_read.tcl; 0 leaves it to the
+# placer.
+AWB_TABLE_READ ?= 3
+export AWB_TABLE_READ
 
 .DEFAULT_GOAL := all
 
@@ -67,10 +73,16 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # with.
 stamp = $(WORK_$(1))/stamp/$(2)
 
+# The stamp hashes the files' contents alone, in the listed order, with the
+# stage's settings: with their paths hashed too, a checkout in another folder
+# ran every stage again on unchanged files. A listed file that is missing
+# stops make.
 define content_stamp
 $(call stamp,$(1),$(2)).sha: FORCE $(3)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(4) ; echo "$(5)" ; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@sha256sum $(4) > $$@.list
+	@{ cut -d' ' -f1 $$@.list ; echo "$(5)" ; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@rm $$@.list
 	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; fi
 endef
 
@@ -111,7 +123,8 @@ endef
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_FILES = flow/common/place_repair.tcl flow/common/scan_stitch.tcl $(wildcard flow/$(DESIGN_$(1))/gain_region.tcl flow/$(DESIGN_$(1))/gain_branch.tcl) \
-  $(if $(filter 1 2,$(AWB_TABLE_READ)),$(wildcard flow/$(DESIGN_$(1))/table_read.tcl))
+  $(if $(filter 1 2,$(AWB_TABLE_READ)),$(wildcard flow/$(DESIGN_$(1))/table_read.tcl)) \
+  $(if $(filter 3,$(AWB_TABLE_READ)),$(wildcard flow/$(DESIGN_$(1))/table_ack.tcl))
 
 define place_stage
 $(eval $(call content_stamp,$(1),place,$(call stamp,$(1),floorplan).done,$(FLOW_COMMON_FILES) $(call LEVEL_FILES,$(1)) $(PLACE_FILES) $(call stamp,$(1),floorplan).done,$(DONT_USE_PNR)))

@@ -116,6 +116,28 @@ if { $scope eq "core" } {
   }
 }
 
+# Shift mode at the ports. Sign-off times the hold of a clocked input port
+# into a scan flop's D pin in shift mode as well: on release 1.0 it found
+# -71.6 ps at FF from s_axil_wdata[0] to D pins of u_axil_regs, where this
+# session, with the shift SDC's case analysis on scan_en and test_mode, saw
+# no path from the port and a worst hold of +8.2 ps. A probe on release
+# 1.0's final database with sign-off's FF SPEF found sign-off's path
+# (-71.4 ps at u_axil_regs.write_data[0]/D) only with the case analysis on
+# both lifted (runs/awb_top_seventh_pass.rst, section 8). The shift edge
+# sessions therefore lift it, so that the D pins' hold from the data ports
+# is repaired as sign-off times it. scan_en and test_mode are held constant
+# in this mode, so sign-off times no path from them: their hold is cut
+# here, and their paths into SE and the test-mode logic are not repaired.
+if { $scope eq "edge" && $mode eq "shift" } {
+  set held_ports [get_ports -quiet {scan_en test_mode}]
+  if { [llength $held_ports] != 2 } {
+    utl::error FLW 933 "eco: shift edge session found [llength $held_ports] of the ports scan_en and test_mode"
+  }
+  unset_case_analysis $held_ports
+  set_false_path -hold -from $held_ports
+  utl::info FLW 934 "eco: shift $label, case analysis on scan_en and test_mode lifted for the ports' hold, their own hold cut"
+}
+
 proc slack_line { label } {
   set line "eco: $::mode $::scope $label"
   foreach corner $::corners {
@@ -140,6 +162,14 @@ source $::env(AWB_FLOW_DIR)/setup_guard.tcl
 if { $scope eq "core" } {
   set count [write_setup_guard $guard_file 400 -corner slow]
   utl::info FLW 985 "eco: setup slack at SS of $count nets written"
+}
+# The shift edge sessions put hold delay on the data ports' paths, whose
+# setup binds in func: they are guarded by the lower of the two modes'
+# setup slacks at SS (the func list is written by the func core session,
+# which runs first).
+set guard_files [list $guard_file]
+if { $scope eq "edge" && $mode eq "shift" } {
+  lappend guard_files [file join $::env(RESULTS_DIR) 5_4_eco_func_guard.txt]
 }
 if { $hold_before >= 0 && !$repair_setup } {
   utl::info FLW 996 "eco: $mode $label has no violation, database left as it is"
@@ -234,8 +264,26 @@ if { $repair_setup } {
 # The guard holds nets for the hold repair alone, after the setup repair,
 # which must be free to size the cells on them.
 set hold_corner [expr { $scope eq "core" ? {-corner fast} : {} }]
-set guarded [hold_setup_guard [read_setup_guard $guard_file] $::env(HOLD_SLACK_MARGIN) \
+set guard_slack [dict create]
+foreach file $guard_files {
+  dict for {name slack} [read_setup_guard $file] {
+    if { ![dict exists $guard_slack $name] || [dict get $guard_slack $name] > $slack } {
+      dict set guard_slack $name $slack
+    }
+  }
+}
+set guarded [hold_setup_guard $guard_slack $::env(HOLD_SLACK_MARGIN) \
   $::env(HOLD_SETUP_GUARD) {*}$hold_corner]
+# With the fast corner alone the resizer cannot see setup at SS, so every
+# net with less setup slack at SS than three times the worst hold lack plus
+# the guard is held as well (setup_guard.tcl, hold_setup_floor).
+if { $scope eq "edge" && $corners eq "fast" } {
+  set lack [expr { $::env(HOLD_SLACK_MARGIN) - $hold_before }]
+  set floor [expr { 3.0 * $lack + $::env(HOLD_SETUP_GUARD) }]
+  set floored [hold_setup_floor $guard_slack $floor]
+  lappend guarded {*}$floored
+  utl::info FLW 935 [format "eco: %d more nets with under %.1f ps of setup slack at SS held" [llength $floored] $floor]
+}
 utl::info FLW 983 "eco: [llength $guarded] nets held for setup at SS"
 # The hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67),
 # which the dont-use list bars with every fractional-drive cell. With the

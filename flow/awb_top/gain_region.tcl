@@ -146,12 +146,20 @@ utl::info FLW 947 [format "gain_region: %d cells, %.0f um2 gathered in %.1f x %.
 
 # The table read's cells beside the AXI4-Lite read data: AWB_TABLE_READ = 1
 # moves the registers with the read multiplexer, 2 only the gating of the
-# read data by the acknowledge (make AWB_TABLE_READ=2). Off by default,
-# since no layout with either has been signed off; 1 raised the global
+# read data by the acknowledge (make AWB_TABLE_READ=2). Neither is the
+# default, since no layout with either has been signed off; 1 raised the global
 # route's overflow from 33 to 283 gcells, 2 left one
 # (runs/awb_top_sixth_pass.rst, section 13).
 if { [info exists ::env(AWB_TABLE_READ)] && $::env(AWB_TABLE_READ) in {1 2} } {
   source $::env(AWB_FLOW_DIR)/table_read.tcl
+}
+
+# The default, AWB_TABLE_READ = 3, moves the acknowledge (tbl_ack and the
+# cells that carry it) beside the gating cells where it meets the read
+# data in the east, so that each of its paths crosses the die once
+# (table_ack.tcl; release 1.0 placed it freely).
+if { [info exists ::env(AWB_TABLE_READ)] && $::env(AWB_TABLE_READ) eq "3" } {
+  source $::env(AWB_FLOW_DIR)/table_ack.tcl
 }
 
 # Chains are stitched on the final order

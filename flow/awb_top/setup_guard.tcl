@@ -80,3 +80,28 @@ proc hold_setup_guard { setup_slack margin_ps guard_ps args } {
   }
   return $held
 }
+
+# Hold every signal net whose setup slack at SS is under a floor, whatever
+# path it lies on. The resizer's hold repair walks back from each violating
+# endpoint again after every insertion, so it can put its delay on a shared
+# net that lay on no violating path when the guard was taken. In a session
+# with the fast corner alone it cannot see setup at SS: on release 1.0 the
+# round's FF edge session put two HB4xp67 cells (243 ps at SS) on the
+# trunk of the synchronized reset, which had 95.8 ps of setup slack at SS
+# into u_search.u_gain_calc.remainder[4] before the round and -162.4 ps at
+# sign-off. Returns the nets held here, for release after the repair.
+proc hold_setup_floor { setup_slack floor_ps } {
+  set block [ord::get_db_block]
+  set held {}
+  dict for { name slack } $setup_slack {
+    if { $slack >= $floor_ps } {
+      continue
+    }
+    set db_net [$block findNet $name]
+    if { $db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL" } {
+      $db_net setDoNotTouch 1
+      lappend held $db_net
+    }
+  }
+  return $held
+}
