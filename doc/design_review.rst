@@ -404,3 +404,48 @@ The seventh pass changed the repair stages and built the release layout
 |     | in the 3.6 um between          | (section 5), not committed.          | corner, but 304 and 476 gcells in  |
 |     | ``u_stats3`` and FFT buffer 0. |                                      | the south margin. Open.            |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+8 Eighth pass
+=============
+
+The eighth pass moved the table read's acknowledge and changed the round's
+guards (Aoraki-AWB run record of the eighth pass).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 26  | The table read's acknowledge   | table_ack.tcl moves ``tbl_ack``,     | Placement at SS: -156.1 to -121.0  |
+|     | sat in the west beside the     | its carrier cone and its hold loop   | ps, TNS -5,057 to -1,026 ps.       |
+|     | AXI4-Lite control and its      | onto the east gating cells after     | Global route: -346.3 to -143.4 ps. |
+|     | gating in the east beside      | global placement (section 2).        | The release 1.1 build judges the   |
+|     | ``tbl_rdata``: the release 1.0 |                                      | routed result (section 6).         |
+|     | miss of -286.6 ps crossed the  |                                      |                                    |
+|     | die twice.                     |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 27  | The round's FF edge session    | The FF edge sessions hold every net  | On release 1.0's final database:   |
+|     | put two hold buffers on the    | whose SS setup slack is under three  | 10,100 nets held, no change, hold  |
+|     | reset trunk (``sync_rst_n`` to | times the worst hold lack plus the   | -39.8 ps (section 3). The release  |
+|     | ``u_gain_calc``, -162.4 ps at  | guard (section 3).                   | 1.1 build judges it (section 7).   |
+|     | sign-off, +95.8 ps before).    |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 28  | The round's shift sessions     | The shift edge sessions lift the     | On release 1.0's final database:   |
+|     | kept the shift case analysis   | case analysis, cut the two ports'    | shift SS hold -44.0 to -9.6 ps     |
+|     | on ``scan_en`` and             | own hold, and take the lower of the  | before routing; shift FF -46.9 to  |
+|     | ``test_mode`` and saw no       | func and shift setup guards          | -39.8 ps (section 4). Open.        |
+|     | ``s_axil_wdata`` to D-pin hold |                                      |                                    |
+|     | (-71.6 ps at FF in release     |                                      |                                    |
+|     | 1.0).                          |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 29  | Stage stamps hashed file paths | The stamps hash contents alone, and  | Scratch clone: a second make and a |
+|     | as well as contents, so a      | a missing file stops make            | copied checkout ran nothing        |
+|     | checkout in another folder ran | (section 5).                         | (section 5). Closed.               |
+|     | every stage again.             |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 30  | One top-level tree buffer      | Not made. A tree stage that places   | Release 1.1 probe before the       |
+|     | (``clkbuf_5_25__f_clk_regs``)  | each branch buffer at its loads'     | round: 11 leaves at 965 to 968 ps  |
+|     | was legalized on the south     | centre, or rebuffers a branch longer | against a mean of about 632 ps;    |
+|     | margin and drove one wire      | than a limit, is the next fix        | the table read's worst path -294.6 |
+|     | repeater 190 um away, which    | (section 8).                         | ps. Open.                          |
+|     | clocks the ``tbl_rdata``       |                                      |                                    |
+|     | leaves.                        |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
