@@ -13,6 +13,16 @@ export TMPDIR = /tmp
 # placer.
 AWB_TABLE_READ ?= 3
 export AWB_TABLE_READ
+# Tree buffers at the top placed again after the tree is built
+# (flow/awb_top/clock_branch.tcl): 1 moves each buffer whose wire exceeds
+# the least that a legal spot gives by more than AWB_CLOCK_BRANCH_DETOUR
+# um; 2 places every branch buffer again for the least wire, keeping the
+# topology, the leaves and the trees whose root matches
+# AWB_CLOCK_BRANCH_KEEP; 0 keeps the tree builder's places.
+AWB_CLOCK_BRANCH ?= 0
+AWB_CLOCK_BRANCH_DETOUR ?= 20
+AWB_CLOCK_BRANCH_KEEP ?= clkbuf_0_cfg_clk
+export AWB_CLOCK_BRANCH AWB_CLOCK_BRANCH_DETOUR AWB_CLOCK_BRANCH_KEEP
 
 .DEFAULT_GOAL := all
 
@@ -155,7 +165,7 @@ $(eval $(call place_stage,top))
 orfs_backend = $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/backend.mk DONT_USE_CELLS='$(DONT_USE_PNR)'
 BACKEND_FILES = flow/common/backend.mk flow/$(DESIGN_$(1))/backend.mk
 CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(DESIGN_$(1))/clock.tcl \
-  $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/setup_guard.tcl \
+  $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl flow/$(DESIGN_$(1))/clock_branch.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/setup_guard.tcl \
     flow/$(DESIGN_$(1))/port_balance.tcl flow/$(DESIGN_$(1))/sram_clock.tcl) \
   $(wildcard constraints/$(DESIGN_$(1))/*.sdc)
 
@@ -181,7 +191,7 @@ balance_stage = $(if $(wildcard flow/$(DESIGN_$(1))/port_balance.tcl),$(foreach 
     BALANCE_CORNER=$(word 1,$(subst :, ,$(session))) BALANCE_ACTION=$(word 2,$(subst :, ,$(session))) run &&)) true
 
 define backend_stages
-$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)))
+$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP))))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
 	$(call balance_stage,$(1),4_cts.odb)

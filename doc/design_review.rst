@@ -441,11 +441,13 @@ guards (Aoraki-AWB run record of the eighth pass).
 |     | checkout in another folder ran | (section 5).                         | (section 5). Closed.               |
 |     | every stage again.             |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
-| 30  | One top-level tree buffer      | Not made. A tree stage that places   | Release 1.1 probe before the       |
-|     | (``clkbuf_5_25__f_clk_regs``)  | each branch buffer at its loads'     | round: 11 leaves at 965 to 968 ps  |
-|     | was legalized on the south     | centre, or rebuffers a branch longer | against a mean of about 632 ps;    |
-|     | margin and drove one wire      | than a limit, is the next fix        | the table read's worst path -294.6 |
-|     | repeater 190 um away, which    | (section 8).                         | ps. Open.                          |
-|     | clocks the ``tbl_rdata``       |                                      |                                    |
-|     | leaves.                        |                                      |                                    |
+| 30  | The tree builder pushed        | Not in the release. Placing the      | Release 1.1 probe before the       |
+|     | buffers of core_clk's register | branch buffers again after the tree  | round: tbl_rdata clocked at 768.7  |
+|     | tree past the partitions to    | (clock_branch.tcl, AWB_CLOCK_BRANCH  | to 968.9 ps at SS against 771.9 ps |
+|     | their north and south edges,   | = 2, off by default) was tried in    | at s_axil_rdata, the table read    |
+|     | so the branch to the table-    | trials b and c (section 8).          | -296.9 ps. Trial c: tree stage     |
+|     | read registers ran down the    |                                      | -215.8 to -73.5 ps, global route   |
+|     | partitions' length and up      |                                      | -143.4 to -206.3 ps (TNS -6,264 to |
+|     | again and ended in a 177 um    |                                      | -4,063 ps). Open.                  |
+|     | wire to one repeater.          |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+

@@ -2,6 +2,11 @@
 # clock.tcl : top tree follow-up, setup and hold repair
 # ============================================================================
 
+# Tree buffers back onto their branch, when chosen (clock_branch.tcl)
+if { $::env(AWB_CLOCK_BRANCH) } {
+  source $::env(AWB_FLOW_DIR)/clock_branch.tcl
+}
+
 # SRAMs onto the register tree
 source $::env(FLOW_COMMON)/clock_attach.tcl
 
