@@ -23,6 +23,12 @@ AWB_CLOCK_BRANCH ?= 0
 AWB_CLOCK_BRANCH_DETOUR ?= 20
 AWB_CLOCK_BRANCH_KEEP ?= clkbuf_0_cfg_clk
 export AWB_CLOCK_BRANCH AWB_CLOCK_BRANCH_DETOUR AWB_CLOCK_BRANCH_KEEP
+# Registers brought to core_clk's mean arrival with the port registers
+# after the tree (flow/awb_top/port_balance.tcl), as glob patterns of
+# instance names; none by default. The eighth pass's trial d used
+# u_search.tbl_ack* u_search.tbl_rdata*, the table read's launch registers.
+AWB_BALANCE_LAUNCH ?=
+export AWB_BALANCE_LAUNCH
 
 .DEFAULT_GOAL := all
 
@@ -191,7 +197,7 @@ balance_stage = $(if $(wildcard flow/$(DESIGN_$(1))/port_balance.tcl),$(foreach 
     BALANCE_CORNER=$(word 1,$(subst :, ,$(session))) BALANCE_ACTION=$(word 2,$(subst :, ,$(session))) run &&)) true
 
 define backend_stages
-$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP))))
+$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP) launch $(AWB_BALANCE_LAUNCH))))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
 	$(call balance_stage,$(1),4_cts.odb)

@@ -113,6 +113,7 @@ set port_pins [port_clock_pins $budget_ports core_clk]
 if { [dict size $port_pins] == 0 } {
   utl::error FLW 966 "port_balance: no core_clk register on a port path"
 }
+set report_pins $port_pins
 
 # Arrival of the rising edge at a clock pin, less the ideal time of the
 # edge that launched it. Sign-off compares the middle of the early and the
@@ -168,14 +169,14 @@ set port_groups {
 
 proc report_figures { args } {
   set stage [join $args]
-  global port_pins limit corner port_groups
+  global report_pins limit corner port_groups
   set clock_mean [mean_clock_arrival core_clk]
   set arrivals {}
   set worst 0.0
   set worst_name ""
   set over 0
   set slew 0.0
-  dict for { name pin } $port_pins {
+  dict for { name pin } $report_pins {
     set arrival [clock_arrival $pin]
     lappend arrivals $arrival
     set deviation [expr { $arrival - $clock_mean }]
@@ -189,7 +190,7 @@ proc report_figures { args } {
     set slew [expr { max($slew, [get_property $pin slew_max]) }]
   }
   utl::info FLW 968 [format "port_balance: %s %s, clock mean %.1f ps, %d port registers at %.1f to %.1f ps" \
-                       $corner $stage $clock_mean [dict size $port_pins] [tcl::mathfunc::min {*}$arrivals] \
+                       $corner $stage $clock_mean [dict size $report_pins] [tcl::mathfunc::min {*}$arrivals] \
                        [tcl::mathfunc::max {*}$arrivals]]
   utl::info FLW 968 [format "port_balance: %s %s, worst %+.1f ps (%s), %d over %.1f ps" \
                        $corner $stage $worst $worst_name $over $limit]
@@ -276,6 +277,28 @@ proc subtree_nets { net } {
   }
   return $nets
 }
+
+# Launch registers of the table read
+# A table read is launched at tbl_ack and tbl_rdata on core_clk and caught
+# at s_axil_rdata on cfg_clk one core period later. cfg_clk's tree is
+# balanced like the engine's, while those registers hang from a branch
+# that runs up and down the partitions: at the global route of trial c of
+# the eighth pass (tree placed again), tbl_ack was clocked at 894.1 ps at
+# SS and s_axil_rdata[0] at 659.0 ps, and the read missed setup by
+# 206.3 ps. The registers named by AWB_BALANCE_LAUNCH (glob patterns, none
+# by default) are brought to the mean with the port registers; in trial d
+# (tbl_ack and tbl_rdata) 19 leaves moved and the read's worst path at the
+# global route was -59.4 ps.
+set launch_pins [dict create]
+foreach pattern $::env(AWB_BALANCE_LAUNCH) {
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" } {
+      dict set launch_pins [$inst getName] [sta::find_pin [$inst getName]/CLK]
+    }
+  }
+}
+utl::info FLW 938 "port_balance: [dict size $launch_pins] table-read launch registers balanced with the port registers"
+set port_pins [dict merge $port_pins $launch_pins]
 
 set port_iterms [lmap pin [dict values $port_pins] { sta::sta_to_db_pin $pin }]
 
