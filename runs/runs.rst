@@ -98,6 +98,16 @@ detail rt., release     awb_top    a45fb8d  detail rt.  -299.3    n/a       -90.
 round, release          awb_top    a45fb8d  round       -288.6    n/a       -39.8   68        0    75,962  awb_top_seventh_pass.rst
 sign-off, release       awb_top    a45fb8d  sign-off    -286.6    -20,130   -71.6   68        0    75,962  release_1.0.rst
 flat timing, release    both       a45fb8d  sign-off    -286.6    -20,308   -39.8   n/a       n/a  75,962  release_1.0.rst
+place, table ack        awb_top    53d0392  placement   -119.6    -1,026    n/a     n/a       n/a  75,962  awb_top_eighth_pass.rst
+global rt., rel. 1.1    awb_top    53d0392  global rt.  -143.4    -6,264    -13.4   57        n/a  75,962  awb_top_eighth_pass.rst
+detail rt., rel. 1.1    awb_top    53d0392  detail rt.  -296.9    -25,067   -77.9   57        0    75,962  awb_top_eighth_pass.rst
+round, release 1.1      awb_top    53d0392  round       -207.8    n/a       -27.6   57        0    75,962  awb_top_eighth_pass.rst
+sign-off, rel. 1.1      awb_stats  53d0392  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.1.rst
+sign-off, rel. 1.1      awb_top    53d0392  sign-off    -208.2    -26,437   -27.5   57        0    75,962  release_1.1.rst
+flat timing, rel. 1.1   both       53d0392  sign-off    -208.2    -26,437   -27.5   n/a       n/a  75,962  release_1.1.rst
+global rt., trial b     awb_top    (work)   global rt.  -372.0    -23,659   +8.6    28        n/a  75,962  awb_top_eighth_pass.rst
+global rt., trial c     awb_top    (work)   global rt.  -206.3    -4,063    -2.5    40        n/a  75,962  awb_top_eighth_pass.rst
+global rt., trial d     awb_top    (work)   global rt.  -144.9    -8,627    +2.6    21        n/a  75,962  awb_top_eighth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -9,7 +9,7 @@ filter by 2D FFT, adds a bias map, finds the gray point and sends smoothed
 gains per pipe. Configuration is over AXI4-Lite, and MBIST of all 38 SRAM
 macros runs through an IEEE 1149.1 TAP. The target is ASAP7 at 1.125 GHz.
 
-![awb_top of release 1.0, routed after the last-violation round (make signoff from a clean clone, files of a45fb8d)](runs/awb_top_route.png)
+![awb_top of release 1.1, routed after the last-violation round (make signoff from a clean clone, files of 53d0392)](runs/awb_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -17,12 +17,14 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the layout that `make
-signoff` built from a clean clone at a45fb8d, with `build/` linked to a
-new folder (`runs/release_1.0.rst`; its stages and sign-off are in
-sections 6 and 7 of `runs/awb_top_seventh_pass.rst`, its figures in
+The design is **not signed off**. Release 1.1 is the layout that `make
+signoff` built from a clean clone at 53d0392, with `build/` linked to a
+new, empty folder (`runs/release_1.1.rst`; its stages and sign-off are in
+sections 6 and 7 of `runs/awb_top_eighth_pass.rst`, its figures in
 `runs/signoff.csv`). The figures below are that build's unless a row names
-another run; the run of each figure is in `runs/runs.rst`.
+another run; the run of each figure is in `runs/runs.rst`. The hand-off
+views and the figures of `doc/integration.rst` are still release 1.0's
+(a45fb8d, `runs/release_1.0.rst`).
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
@@ -36,36 +38,42 @@ another run; the run of each figure is in `runs/runs.rst`.
   checks; the chain lists, scan shift, reset, TAP and MBIST netlist
   simulations, TAP list and scan isolation proof pass.
 
-This pass (`runs/awb_top_seventh_pass.rst`) found that the flow's repair
-stages read the SDC before the parasitics, so its port budgets counted
-from a register about 280 ps after sign-off's mean arrival; they now read
-it after them, as sign-off does (7129a85). With that, the round's edge
-sessions at SS (259d139), the design repair's 25% slew margin (0601001)
-and tap cells kept fixed, the top went from run H's `SIGNOFF FAIL` (24
-passed; setup -370.0 ps, output setup -268.0 ps, hold -170.4 ps, 328 pins
-over the slew limit, 56 cells too far from a tap) to the figures below.
+This pass (`runs/awb_top_eighth_pass.rst`) placed the table read's
+acknowledge beside the read data's gating (53d0392; the read crossed the
+die twice), held every net short of setup at SS in the round's FF
+sessions, let the round's shift sessions see the data ports' hold, and
+made the stage stamps hash contents alone. From release 1.0 to release
+1.1: setup at SS -286.6 to -208.2 ps, hold at FF -39.8 to -27.5 ps, shift
+hold -71.6 to -27.5 ps, the core_clk port-register skew met (58.3 to 35.0
+ps at SS). It then found that the register tree runs up and down the
+partitions, which clocks the table read's data up to 200 ps late: placing
+the tree's buffers again and bringing the read's launch registers to the
+clock's mean (`AWB_CLOCK_BRANCH=2`, `AWB_BALANCE_LAUNCH`, trials c and d
+of section 8) gave -117.7 ps at SS in the round's SS session on trial d's
+route, against -207.8 ps in release 1.1's. Both are in the flow and off by
+default; no release was built with them yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release build, `signoff run signoff/awb_stats.toml --record` |
+| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release 1.1, `signoff run signoff/awb_stats.toml --record` |
 | Core clock, partition, flat | slack >= 0 | +4.5 ps setup, +10.4 ps hold, all six sessions pass | `scripts/flat_timing.sh --level awb_stats` at ae7ba3f |
-| Core clock, top, signed off | slack >= 0, every mode and corner | setup -286.6 ps at func and mbist SS (373 endpoints; the table read `u_search.tbl_ack` to `s_axil_rdata`), -78.6 ps TT, met at FF; output setup met; hold -9.6 ps SS, -33.1 ps TT, -39.8 ps FF in func on the same crossing; hold -55.7 / -69.0 / -71.6 ps in shift from `s_axil_wdata` to D pins (open) | release build, `signoff run signoff/awb_top.toml --record` |
-| Flat timing, both levels | slack >= 0 | setup -286.6 ps SS (380 endpoints), +31.3 ps FF; hold -9.6 ps SS, -39.8 ps FF in func; shift passes; no warning (open) | release build, `make flat-timing` |
-| Global route, top | no overflow | 68 gcells (M2 30, M4 22, M6 16) in the south margin under `u_stats2`, cleared by the detailed route (open) | release build, `make grt-top` |
-| Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release build, `signoff run signoff/awb_top.toml --record` |
-| Static IR drop, top share | <= 2.0% | 1.79% VDD, 1.52% VSS | release build, `signoff run signoff/awb_top.toml --record` |
+| Core clock, top, signed off | slack >= 0, every mode and corner | setup -208.2 ps at func and mbist SS (417 endpoints, TNS -26.44 ns; the table read's data `u_search.tbl_rdata` to `s_axil_rdata`), -18.7 ps TT, met at FF; output setup met; hold met at SS, -8.6 ps TT, -27.5 ps FF in every mode (`sync_rst_n` into `u_axil_regs`, 11 endpoints) (open) | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Flat timing, both levels | slack >= 0 | setup -208.2 ps SS (417 endpoints), +79.1 ps FF; hold -10.6 ps SS, -27.5 ps FF in func and mbist; shift passes; no warning (open) | release 1.1, `make flat-timing` |
+| Global route, top | no overflow | 57 gcells (M2 24, M4 17, M6 16), cleared by the detailed route (open) | release 1.1, `make grt-top` |
+| Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Static IR drop, top share | <= 2.0% | 1.60% VDD, 1.81% VSS | release 1.1, `signoff run signoff/awb_top.toml --record` |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
-| Port-register skew, top | within 44.4 ps of the mean | core_clk 58.3 ps at SS (83 of 135 over), 45.2 ps at TT (10 over), 36.3 ps at FF; cfg_clk 83.6 ps against 88.9 ps, met (open) | release build, `signoff run signoff/awb_top.toml --record` |
-| Clock-pin slew at TT, top | <= 60 ps | 152.2 ps on the 2 clock pins of `u_search.u_fft2d.s3_label` (open) | release build, `signoff run signoff/awb_top.toml --record` |
-| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 33 pins over 320 ps at SS, 19 at TT, 16 at FF (worst 384.4 ps, a cfg_clk leaf buffer input); none over a capacitance limit (open) | release build, `signoff run signoff/awb_top.toml --record` |
-| Tap distance, top | <= 30 um | met | release build, `signoff run signoff/awb_top.toml --record` |
-| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | gain2 43.1 ps, AXI4-Lite 116.9 ps at SS (open); gain0, gain1, gain3, phase, MBIST pass | release build, `scripts/check_level.tcl` |
-| Power at the workload, top | estimate | 86.04 mW at TT | release build, `signoff run signoff/awb_top.toml --record` |
+| Port-register skew, top | within 44.4 ps of the mean | core_clk 35.0 ps at SS, 15.5 ps at TT, 19.0 ps at FF (0 of 135 over); cfg_clk 66.5 ps against 88.9 ps; met | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Clock-pin slew at TT, top | <= 60 ps | 114.1 ps on the clock pin of `u_search.u_mbist128.expect_pipe` (open) | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 31 pins over 320 ps at SS, 17 at TT, 16 at FF (worst 723.8 ps, `wire15171`, a register-tree repeater at the end of a 192 um wire); none over a capacitance limit (open) | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Tap distance, top | <= 30 um | met (12.4 um at most) | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 117.8 ps at SS, 83.0 ps at FF, gain3 33.6 ps at SS (open); gain0, gain1, gain2, phase, MBIST pass | release 1.1, `scripts/check_level.tcl` |
+| Power at the workload, top | estimate | 86.42 mW at TT | release 1.1, `signoff run signoff/awb_top.toml --record` |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
-| SLVT share | <= 25% | 11.4% top, 14.5% partition, 12.8% block | `scripts/check_level.tcl` in the release build |
+| SLVT share | <= 25% | 14.0% top, 14.5% partition, 14.2% block | `scripts/check_level.tcl` in release 1.1 |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` |
 | Die | rectangle near 1.6:1, 75,962 um2 | 348.624 x 217.890 um, 75,962 um2 (1.600:1) | `make floorplan-top` |
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
@@ -73,10 +81,10 @@ over the slew limit, 56 cells too far from a tap) to the figures below.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at ae7ba3f |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
-| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in the release build |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 58 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in the release build |
-| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in the release build |
-| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in the release build |
+| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.1 |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.1 |
+| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.1 |
+| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.1 |
 
 What is closed: specification and reference models, RTL (frozen at
 ae7ba3f), both testbenches with their mutant and coverage bars, constraints
@@ -84,25 +92,25 @@ for `func`, `shift` and `mbist` at both levels, the partition through
 sign-off, and for the top: the floorplan from the data flow, the repair
 after global routing and the last-violation round inside `make
 final-top`, detailed routing with no violation, the tap distance, the
-output setup, the grid and IR drop, DRC, LVS, gatesim, equivalence,
+output setup, the port-register skew at every corner, the shift-mode hold
+from the data ports, the grid and IR drop, DRC, LVS, gatesim, equivalence,
 flat-timing constraints without warnings, the TAP and MBIST netlist
 simulations, the chain and TAP instruction lists in `handoff/`, `make
-handoff` for the views, and one `make signoff` run from a clean checkout
-(the release build).
+handoff` for the views, and `make signoff` runs from a clean checkout
+(releases 1.0 and 1.1).
 
-What is open stands in `signoff/pending` with the release build's figures,
-its causes and its attempts, and in section 8 of the seventh-pass record:
-setup at SS on the AXI4-Lite table read, which crosses the die twice
-(placements of its cells beside the read data, `AWB_TABLE_READ`, and a
-wider gap beside `u_stats3` were tried in runs B, D, J and J2 and are off
-by default); hold in func on the same crossing, whose nets the round holds
-for setup; hold in shift from the AXI4-Lite write inputs, which sign-off
-times with `scan_en` held high and the flow's sessions do not see; the
-`core_clk` port-register skew at SS and TT and the level checks' spreads
-of gain2 and AXI4-Lite, balanced on placement parasitics only; the
-clock-pin slew of two pins; 33 pins over the slew limit; and flat setup
-and hold. Setup at SS has been attempted in the third to seventh passes
-without closing. The TAP and MBIST simulations ran without SDF delays
+What is open stands in `signoff/pending` with release 1.1's figures, its
+causes and its attempts, and in sections 8 and 9 of the eighth-pass
+record: setup at SS, led by the table read's data, whose registers a
+branch of the register tree that runs up and down the partitions clocks
+late, then `u_gain_smooth`, the AXI4-Lite write strobe and the reset
+trunk; hold at FF and TT from the reset into `u_axil_regs`; the clock-pin
+slew of one pin; 31 pins over the slew limit, led by that branch's
+repeater; the level checks' spreads of AXI4-Lite and gain3; and flat setup
+and hold. Setup at SS has been attempted in the third to eighth passes
+without closing; the tree placed again with the read's launch registers
+balanced (trial d) is the next release's candidate and has not been
+signed off. The TAP and MBIST simulations ran without SDF delays
 (`runs/netlist_sim.rst`).
 
 ## Tools
@@ -147,11 +155,21 @@ placed partition and on the top's synthesized netlist. The last line is
 `make final-top` runs the top's last-violation round on the routed
 database (`flow/awb_top/eco.tcl`, `make eco-top`) before the final stage.
 
-`make AWB_TABLE_READ=1 place-top` (or `2`) places the table read's cells
-beside the AXI4-Lite read data (`flow/awb_top/table_read.tcl`): 1 moves
-the 128 table registers with the read multiplexer, 2 only the gating by
-the acknowledge. It is off by default; runs B and D of the sixth pass used
-it, and their results are in section 13 of that record.
+`AWB_TABLE_READ` chooses the placement of the table read at the top. The
+default, 3, moves the acknowledge beside the read data's gating after
+global placement (`flow/awb_top/table_ack.tcl`, eighth-pass record,
+section 2). 1 and 2 are the sixth pass's trials of
+`flow/awb_top/table_read.tcl` (1 moves the 128 table registers with the
+read multiplexer beside the AXI4-Lite read data, 2 only the gating; runs
+B and D, section 13 of that record); 0 leaves the table read to the
+placer.
+
+`make AWB_CLOCK_BRANCH=2 AWB_BALANCE_LAUNCH='u_search.tbl_ack* u_search.tbl_rdata*' cts-top`
+places the top's tree buffers again after the tree
+(`flow/awb_top/clock_branch.tcl`) and brings the table read's launch
+registers to the clock's mean with the port registers
+(`flow/awb_top/port_balance.tcl`): trial d of the eighth pass. Both are
+off by default.
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
@@ -161,7 +179,7 @@ chain lists in `handoff/`, `scripts/scan_shift_sim.sh`,
 list in `handoff/`, `scripts/check_level.tcl` and the scan isolation proof
 on the final netlists and databases. Every step runs, and the target fails
 at the end if any step failed. `make signoff SIGNOFF_FLAGS=--record` writes
-the sign-off figures into `runs/signoff.csv`, as the release build did. The
+the sign-off figures into `runs/signoff.csv`, as the release builds did. The
 sign-off command returns success for `SIGNOFF OPEN` as well as for
 `SIGNOFF PASS`, so a level is signed off only where its log says `SIGNOFF
 PASS`.
