@@ -370,6 +370,30 @@ In trial d the fast sessions after the slow one took setup at SS from
 -134.5 ps; registers on the moved leaves, now captured earlier) and
 ``gain_valid`` to ``gain_data`` (32 endpoints, -103.7 ps).
 
+Trial d was then routed and given the round (``make route-top eco-top``,
+six threads; not finished to sign-off). The detailed route took 34.5 min.
+The round's sessions against release 1.1's (figures from each session's
+log; setup at SS, hold at FF unless named):
+
+=========================  ================================  ================================
+Round session              Release 1.1                       Trial d
+=========================  ================================  ================================
+func core, before          setup -409.5 ps, hold -77.9 ps    setup -202.8 ps, hold -52.6 ps
+func core, after repair    -337.6 ps, +3.1 ps; 1,511 cells;  -153.4 ps, -13.7 ps; 904 cells;
+                           the whole top routed again        23 untouched nets routed again
+                           (29,381 nets lost their wires)    with the 1,973 touched
+func edge at FF            hold -59.1 to -27.6 ps            hold -51.4 to -26.0 ps
+func edge at SS            setup -207.8 ps, hold -48.4 to    setup -117.7 ps, hold -10.4 to
+                           -7.0 ps                           +10.3 ps
+shift core                 no violation                      hold at FF -2.2 to +10.3 ps
+=========================  ================================  ================================
+
+The func edge session at SS times one corner with the SPEF of the routed
+result, as sign-off does; in release 1.1 it read -207.8 ps and sign-off
+-208.2 ps. On trial d's route it read -117.7 ps. The func core session
+loads both corners and reads worse than sign-off in both builds. Trial d
+has not been through sign-off, the flat timing or the level checks.
+
 9. Next fixes
 =============
 
@@ -378,9 +402,10 @@ From sections 7 and 8, in the order that the figures point to:
 - The register tree: place its branch buffers again (trial c) and bring
   the table read's launch registers to the clock's mean (trial d). Trial d
   put the read at -59.4 ps at the global route, 21 gcells of overflow,
-  but its fast hold sessions at the global route took setup from -103.7 to
-  -144.9 ps, on the reset trunk and on registers of the moved leaves
-  (``u_hist_load.pair_sum``). Those two need reading before the trees go
+  and its round's SS session at -117.7 ps against release 1.1's -207.8 ps;
+  it is the candidate for the next release build. Its fast hold sessions
+  at the global route took setup from -103.7 to -144.9 ps, on the reset
+  trunk and on registers of the moved leaves (``u_hist_load.pair_sum``). Those two need reading before the trees go
   into a release; a tree builder run that keeps the H-tree's points off
   the partitions in the first place (the channels carry rows at their
   ends only) would remove the cause rather than repair it.

@@ -108,6 +108,7 @@ flat timing, rel. 1.1   both       53d0392  sign-off    -208.2    -26,437   -27.
 global rt., trial b     awb_top    (work)   global rt.  -372.0    -23,659   +8.6    28        n/a  75,962  awb_top_eighth_pass.rst
 global rt., trial c     awb_top    (work)   global rt.  -206.3    -4,063    -2.5    40        n/a  75,962  awb_top_eighth_pass.rst
 global rt., trial d     awb_top    (work)   global rt.  -144.9    -8,627    +2.6    21        n/a  75,962  awb_top_eighth_pass.rst
+round, trial d          awb_top    (work)   round       -117.7    n/a       -26.0   21        0    75,962  awb_top_eighth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that
