@@ -18,16 +18,22 @@ export AWB_TABLE_READ
 # the least that a legal spot gives by more than AWB_CLOCK_BRANCH_DETOUR
 # um; 2 places every branch buffer again for the least wire, keeping the
 # topology, the leaves and the trees whose root matches
-# AWB_CLOCK_BRANCH_KEEP; 0 keeps the tree builder's places.
-AWB_CLOCK_BRANCH ?= 0
+# AWB_CLOCK_BRANCH_KEEP; 0 keeps the tree builder's places. Default 2:
+# the tree builder leaves the register tree's buffers at the partitions'
+# north and south edges, so the table read's branch runs the partitions'
+# length (eighth-pass record, section 8); in trial d the round's SS
+# session read -117.7 ps against release 1.1's -207.8 ps.
+AWB_CLOCK_BRANCH ?= 2
 AWB_CLOCK_BRANCH_DETOUR ?= 20
 AWB_CLOCK_BRANCH_KEEP ?= clkbuf_0_cfg_clk
 export AWB_CLOCK_BRANCH AWB_CLOCK_BRANCH_DETOUR AWB_CLOCK_BRANCH_KEEP
 # Registers brought to core_clk's mean arrival with the port registers
 # after the tree (flow/awb_top/port_balance.tcl), as glob patterns of
-# instance names; none by default. The eighth pass's trial d used
-# u_search.tbl_ack* u_search.tbl_rdata*, the table read's launch registers.
-AWB_BALANCE_LAUNCH ?=
+# instance names. Default: the table read's launch registers, clocked up
+# to 197 ps after s_axil_rdata's registers in release 1.1 (eighth-pass
+# record, section 8); in trial d the read's worst path at the global
+# route went from -206.3 to -59.4 ps.
+AWB_BALANCE_LAUNCH ?= u_search.tbl_ack* u_search.tbl_rdata*
 export AWB_BALANCE_LAUNCH
 
 .DEFAULT_GOAL := all

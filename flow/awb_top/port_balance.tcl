@@ -285,8 +285,9 @@ proc subtree_nets { net } {
 # that runs up and down the partitions: at the global route of trial c of
 # the eighth pass (tree placed again), tbl_ack was clocked at 894.1 ps at
 # SS and s_axil_rdata[0] at 659.0 ps, and the read missed setup by
-# 206.3 ps. The registers named by AWB_BALANCE_LAUNCH (glob patterns, none
-# by default) are brought to the mean with the port registers; in trial d
+# 206.3 ps. The registers named by AWB_BALANCE_LAUNCH (glob patterns; the
+# Makefile names these two) are brought to the mean with the port
+# registers; in trial d
 # (tbl_ack and tbl_rdata) 19 leaves moved and the read's worst path at the
 # global route was -59.4 ps.
 set launch_pins [dict create]
