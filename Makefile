@@ -18,7 +18,8 @@ export AWB_TABLE_READ
 # the least that a legal spot gives by more than AWB_CLOCK_BRANCH_DETOUR
 # um; 2 places every branch buffer again for the least wire, keeping the
 # topology, the leaves and the trees whose root matches
-# AWB_CLOCK_BRANCH_KEEP; 0 keeps the tree builder's places. Default 2:
+# AWB_CLOCK_BRANCH_KEEP (none places cfg_clk's tree again too); 0 keeps
+# the tree builder's places. Default 2:
 # the tree builder leaves the register tree's buffers at the partitions'
 # north and south edges, so the table read's branch runs the partitions'
 # length (eighth-pass record, section 8); in trial d the round's SS
@@ -35,6 +36,19 @@ export AWB_CLOCK_BRANCH AWB_CLOCK_BRANCH_DETOUR AWB_CLOCK_BRANCH_KEEP
 # route went from -206.3 to -59.4 ps.
 AWB_BALANCE_LAUNCH ?= u_search.tbl_ack* u_search.tbl_rdata*
 export AWB_BALANCE_LAUNCH
+# Early subtrees of core_clk's trees delayed to the registers' median
+# clock arrival after the tree (flow/awb_top/tree_balance.tcl): 1 on, 0
+# off. With AWB_CLOCK_BRANCH_KEEP=none and AWB_BALANCE_CFG=1 (trial f2 of
+# the ninth-pass record, section 4) setup at SS after the round read, in a
+# probe on the round's parasitics,
+# -133.7 ps with TNS -2.19 ns against release 1.2's -140.1 ps and -8.51 ns
+# at sign-off; not yet built as a release, so off by default.
+AWB_TREE_BALANCE ?= 0
+export AWB_TREE_BALANCE
+# cfg_clk's AXI4-Lite port registers brought to core_clk's mean with the
+# port registers (flow/awb_top/port_balance.tcl): 1 on, 0 off.
+AWB_BALANCE_CFG ?= 0
+export AWB_BALANCE_CFG
 
 .DEFAULT_GOAL := all
 
@@ -178,7 +192,7 @@ orfs_backend = $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN_$(1))/bac
 BACKEND_FILES = flow/common/backend.mk flow/$(DESIGN_$(1))/backend.mk
 CLOCK_FILES = flow/common/clock_detach.tcl flow/common/clock_attach.tcl flow/$(DESIGN_$(1))/clock.tcl \
   $(wildcard flow/$(DESIGN_$(1))/clock_pre.tcl flow/$(DESIGN_$(1))/clock_branch.tcl flow/$(DESIGN_$(1))/hold.tcl flow/$(DESIGN_$(1))/setup_guard.tcl \
-    flow/$(DESIGN_$(1))/port_balance.tcl flow/$(DESIGN_$(1))/sram_clock.tcl) \
+    flow/$(DESIGN_$(1))/port_balance.tcl flow/$(DESIGN_$(1))/tree_balance.tcl flow/$(DESIGN_$(1))/sram_clock.tcl) \
   $(wildcard constraints/$(DESIGN_$(1))/*.sdc)
 
 # Hold repair of a level that has a hold script, one corner and mode a
@@ -203,7 +217,7 @@ balance_stage = $(if $(wildcard flow/$(DESIGN_$(1))/port_balance.tcl),$(foreach 
     BALANCE_CORNER=$(word 1,$(subst :, ,$(session))) BALANCE_ACTION=$(word 2,$(subst :, ,$(session))) run &&)) true
 
 define backend_stages
-$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP) launch $(AWB_BALANCE_LAUNCH))))
+$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP) launch $(AWB_BALANCE_LAUNCH) tree $(AWB_TREE_BALANCE) cfg $(AWB_BALANCE_CFG))))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
 	$(call balance_stage,$(1),4_cts.odb)

@@ -55,6 +55,11 @@ read_sdc $::env(AWB_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# Early subtrees delayed to the registers' median (tree_balance.tcl)
+if { $::env(AWB_TREE_BALANCE) } {
+  source $::env(AWB_FLOW_DIR)/tree_balance.tcl
+}
+
 # SRAM clock taps by arrival
 source $::env(AWB_FLOW_DIR)/sram_clock.tcl
 

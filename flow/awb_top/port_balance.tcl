@@ -294,22 +294,55 @@ set launch_pins [dict create]
 foreach pattern $::env(AWB_BALANCE_LAUNCH) {
   foreach inst [$block getInsts] {
     if { [string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" } {
-      dict set launch_pins [$inst getName] [sta::find_pin [$inst getName]/CLK]
+      # Only core_clk registers: a leaf of another tree moved onto a branch
+      # of the register tree would change its clock.
+      set pin [sta::find_pin [$inst getName]/CLK]
+      set names [lsort -unique [lmap pin_clock [get_property $pin clocks] { get_name $pin_clock }]]
+      if { $names ne "core_clk" } {
+        utl::error FLW 949 "port_balance: launch register [$inst getName] is clocked by $names, not core_clk alone"
+      }
+      dict set launch_pins [$inst getName] $pin
     }
   }
 }
 utl::info FLW 938 "port_balance: [dict size $launch_pins] table-read launch registers balanced with the port registers"
 set port_pins [dict merge $port_pins $launch_pins]
 
+# AXI4-Lite registers of cfg_clk
+# The AXI4-Lite port registers are on cfg_clk and core_clk, and the level
+# check holds the whole interface within the setup uncertainty. cfg_clk's
+# tree is built with the engine's (clock_pre.tcl) and was not balanced
+# here: on release 1.1 the interface's registers were clocked at 755.1 to
+# 872.9 ps at SS (117.8 ps). With AWB_BALANCE_CFG = 1 its registers are
+# brought to core_clk's mean like the port registers, on branches of their
+# own tree.
+set cfg_pins [dict create]
+if { $::env(AWB_BALANCE_CFG) } {
+  set cfg_pins [port_clock_pins {s_axil_*} cfg_clk]
+  if { [dict size $cfg_pins] == 0 } {
+    utl::error FLW 1003 "port_balance: no cfg_clk register on an AXI4-Lite port path"
+  }
+  utl::info FLW 1003 "port_balance: [dict size $cfg_pins] cfg_clk registers of the AXI4-Lite ports balanced with the port registers"
+  set port_pins [dict merge $port_pins $cfg_pins]
+}
+
 set port_iterms [lmap pin [dict values $port_pins] { sta::sta_to_db_pin $pin }]
 
 # Branches of the register tree
-set port_root [clock_root [[sta::sta_to_db_pin [lindex [dict values $port_pins] 0]] getNet]]
-set branches {}
+# Branches of each tree that clocks a port register: a group is moved only
+# onto a branch of its own tree.
+set roots [lsort -unique [lmap pin [dict values $port_pins] { clock_root [[sta::sta_to_db_pin $pin] getNet] }]]
+set branches_of [dict create]
+foreach root $roots {
+  dict set branches_of $root {}
+}
 foreach net [$block getNets] {
   set driver [net_driver $net]
-  if { [is_buffer $driver] && [clock_root $net] eq $port_root } {
-    lappend branches $net
+  if { [is_buffer $driver] } {
+    set root [clock_root $net]
+    if { [dict exists $branches_of $root] } {
+      dict lappend branches_of $root $net
+    }
   }
 }
 
@@ -397,7 +430,7 @@ for { set pass 0 } { $pass < 5 } { incr pass } {
       set best "NULL"
       foreach window { 25.0 60.0 } {
         set best_distance 1e30
-        foreach branch $branches {
+        foreach branch [dict get $branches_of [clock_root $net]] {
           if { $branch eq [$node_input getNet] || $branch in $below || $branch in $moved_nets } {
             continue
           }
