@@ -451,3 +451,46 @@ guards (Aoraki-AWB run record of the eighth pass).
 |     | again and ended in a 177 um    |                                      | -4,063 ps). Open.                  |
 |     | wire to one repeater.          |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+9 Ninth pass
+============
+
+The ninth pass made the tree placed again the default (release 1.2) and
+tried a balance of the clock trees (Aoraki-AWB run record of the ninth
+pass).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 31  | The three clock trees spread   | Not in the release. tree_balance.tcl | Trial f2: global route -144.9 to   |
+|     | the registers' clock arrival   | (AWB_TREE_BALANCE) delays early      | -98.6 ps (TNS -8,627 to -2,817     |
+|     | over 280 to 450 ps at SS       | subtrees to the median; with         | ps); after the round -133.7 ps,    |
+|     | (core_clk 550 to 950 ps,       | cfg_clk's tree placed again and its  | TNS -2.19 ns (probe). Not signed   |
+|     | cfg_clk 585 to 940 ps on trial | AXI4-Lite registers balanced (trial  | off. Open.                         |
+|     | d), and the worst paths ran    | f2, ninth-pass record, sections 4    |                                    |
+|     | from late launches into early  | and 5).                              |                                    |
+|     | captures (cfg_min_sum at 915.4 |                                      |                                    |
+|     | ps into zone_timer at 530.2    |                                      |                                    |
+|     | ps).                           |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 32  | The round's guard took the     | None yet: the guard list of the port | Release 1.2: the write address     |
+|     | setup slack of the AXI4-Lite   | paths must come from a session with  | path became the worst, -140.1 ps   |
+|     | port paths from a session with | the slow corner alone (ninth-pass    | at sign-off (not among the         |
+|     | both corners loaded (274.6 to  | record, section 6).                  | violations before the shift edge   |
+|     | 381.4 ps on the write address  |                                      | sessions). Open.                   |
+|     | path), and the shift edge      |                                      |                                    |
+|     | session at SS padded that path |                                      |                                    |
+|     | with hold buffers.             |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 33  | clock_branch.tcl placed a      | None yet: clock buffers are to be    | Release 1.2: VSS drop 2.17%        |
+|     | register-tree BUFx8 in the     | kept out of the channels (ninth-pass | against 2% at that buffer (release |
+|     | channel between u_stats2 and   | record, section 6).                  | 1.1: 1.81%). Open.                 |
+|     | u_stats3, whose supply is the  |                                      |                                    |
+|     | thinnest of the core.          |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 34  | The port balance runs at SS    | None yet: balance at each corner, or | Release 1.2: core_clk port-        |
+|     | alone; on the tree placed      | at the one with the widest spread    | register skew 45.2, 55.0 and 56.6  |
+|     | again the gain1 registers      | (ninth-pass record, section 6).      | ps at SS, TT and FF against 44.4   |
+|     | drifted late at TT and FF.     |                                      | ps (release 1.1 met all three).    |
+|     |                                |                                      | Open.                              |
++-----+--------------------------------+--------------------------------------+------------------------------------+

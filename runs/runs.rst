@@ -109,6 +109,12 @@ global rt., trial b     awb_top    (work)   global rt.  -372.0    -23,659   +8.6
 global rt., trial c     awb_top    (work)   global rt.  -206.3    -4,063    -2.5    40        n/a  75,962  awb_top_eighth_pass.rst
 global rt., trial d     awb_top    (work)   global rt.  -144.9    -8,627    +2.6    21        n/a  75,962  awb_top_eighth_pass.rst
 round, trial d          awb_top    (work)   round       -117.7    n/a       -26.0   21        0    75,962  awb_top_eighth_pass.rst
+sign-off, rel. 1.2      awb_stats  3aa9f43  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.2.rst
+sign-off, rel. 1.2      awb_top    3aa9f43  sign-off    -140.1    -8,514    -26.7   21        0    75,962  release_1.2.rst
+flat timing, rel. 1.2   both       3aa9f43  sign-off    -140.1    -8,514    -26.7   n/a       n/a  75,962  release_1.2.rst
+global rt., trial f2    awb_top    (work)   global rt.  -98.6     -2,817    +10.1   48        n/a  75,962  awb_top_ninth_pass.rst
+global rt., trial g     awb_top    (work)   global rt.  -123.2    -6,404    -33.3   55        n/a  75,962  awb_top_ninth_pass.rst
+round, trial f2         awb_top    (work)   round       -133.7    -2,188    +2.1    48        0    75,962  awb_top_ninth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -9,7 +9,7 @@ filter by 2D FFT, adds a bias map, finds the gray point and sends smoothed
 gains per pipe. Configuration is over AXI4-Lite, and MBIST of all 38 SRAM
 macros runs through an IEEE 1149.1 TAP. The target is ASAP7 at 1.125 GHz.
 
-![awb_top of release 1.1, routed after the last-violation round (make signoff from a clean clone, files of 53d0392)](runs/awb_top_route.png)
+![awb_top of release 1.2, routed after the last-violation round (make signoff from a clean clone, files of 3aa9f43)](runs/awb_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -17,63 +17,70 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is the layout that `make
-signoff` built from a clean clone at 53d0392, with `build/` linked to a
-new, empty folder (`runs/release_1.1.rst`; its stages and sign-off are in
-sections 6 and 7 of `runs/awb_top_eighth_pass.rst`, its figures in
+The design is **not signed off**. Release 1.2 is the layout that `make
+signoff` built from a clean clone at 3aa9f43, with `build/` linked to a
+new, empty folder (`runs/release_1.2.rst`; its stages and sign-off are in
+section 6 of `runs/awb_top_ninth_pass.rst`, its figures in
 `runs/signoff.csv`). The figures below are that build's unless a row names
 another run; the run of each figure is in `runs/runs.rst`. The hand-off
 views and the figures of `doc/integration.rst` are still release 1.0's
-(a45fb8d, `runs/release_1.0.rst`).
+(a45fb8d, `runs/release_1.0.rst`). The files of this commit differ from
+3aa9f43 by switches that are off by default and one added stop in the port
+balance (FLW 949), so `make signoff` here builds release 1.2's layout.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
   frozen; `runs/rtl_freeze.rst`).
-- `awb_top`: `SIGNOFF OPEN`, 26 checks passed; slack, clocks and
+- `awb_top`: `SIGNOFF FAIL`, 25 checks passed; failed: IR drop (VSS
+  2.17% against 2%, a register-tree buffer placed in a channel between
+  partitions; it now stands in `signoff/pending`); slack, clocks and
   electrical are open under their rows in `signoff/pending`. Placement,
-  routing (0 violations), grid, IR drop, DRC, LVS, equivalence, gate
-  simulation, power, mutants and the rest pass. `signoff run --release`
-  was not run, since it is made only when every level passes.
-- `make signoff` ended with two failed steps, flat timing and the level
-  checks; the chain lists, scan shift, reset, TAP and MBIST netlist
-  simulations, TAP list and scan isolation proof pass.
+  routing (0 violations), grid, DRC, LVS, equivalence, gate simulation,
+  power, mutants and the rest pass. `signoff run --release` was not run,
+  since it is made only when every level passes.
+- `make signoff` ended with three failed steps: signoff-top, flat timing
+  and the level checks; the chain lists, scan shift, reset, TAP and MBIST
+  netlist simulations, TAP list and scan isolation proof pass.
 
-This pass (`runs/awb_top_eighth_pass.rst`) placed the table read's
-acknowledge beside the read data's gating (53d0392; the read crossed the
-die twice), held every net short of setup at SS in the round's FF
-sessions, let the round's shift sessions see the data ports' hold, and
-made the stage stamps hash contents alone. From release 1.0 to release
-1.1: setup at SS -286.6 to -208.2 ps, hold at FF -39.8 to -27.5 ps, shift
-hold -71.6 to -27.5 ps, the core_clk port-register skew met (58.3 to 35.0
-ps at SS). It then found that the register tree runs up and down the
-partitions, which clocks the table read's data up to 200 ps late: placing
-the tree's buffers again and bringing the read's launch registers to the
-clock's mean (`AWB_CLOCK_BRANCH=2`, `AWB_BALANCE_LAUNCH`, trials c and d
-of section 8) gave -117.7 ps at SS in the round's SS session on trial d's
-route, against -207.8 ps in release 1.1's. Both are in the flow and off by
-default; no release was built with them yet.
+This pass (`runs/awb_top_ninth_pass.rst`) made the eighth pass's trial d
+the flow's default: the tree's buffers placed again and the table read's
+launch registers brought to the clock's mean. From release 1.1 to release
+1.2: setup at SS -208.2 to -140.1 ps (TNS -26.44 to -8.51 ns), the
+clock-pin slew met (114.1 to 59.4 ps at TT), pins over the slew limit 31
+to 19 (worst 723.8 to 425.5 ps), the gain3 spread met; but the VSS drop
+went from 1.81% to 2.17% and the core_clk port-register skew from met to
+55.0 ps at TT and 56.6 ps at FF. It also found that the round's guard
+reads the AXI4-Lite port paths with both corners loaded, about 400 ps
+optimistic, so that the round's shift session padded the write address
+path, now the worst. Off by default and not yet in a release: the
+cfg_clk tree placed again (`AWB_CLOCK_BRANCH_KEEP=none`), early subtrees
+delayed to the registers' median (`AWB_TREE_BALANCE=1`,
+`flow/awb_top/tree_balance.tcl`) and cfg_clk's AXI4-Lite registers
+balanced (`AWB_BALANCE_CFG=1`): with all three (trial f2) the round's
+result read -133.7 ps with TNS -2.19 ns in a probe, and hold at FF in the
+func sessions was repaired.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release 1.1, `signoff run signoff/awb_stats.toml --record` |
+| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release 1.2, `signoff run signoff/awb_stats.toml --record` |
 | Core clock, partition, flat | slack >= 0 | +4.5 ps setup, +10.4 ps hold, all six sessions pass | `scripts/flat_timing.sh --level awb_stats` at ae7ba3f |
-| Core clock, top, signed off | slack >= 0, every mode and corner | setup -208.2 ps at func and mbist SS (417 endpoints, TNS -26.44 ns; the table read's data `u_search.tbl_rdata` to `s_axil_rdata`), -18.7 ps TT, met at FF; output setup met; hold met at SS, -8.6 ps TT, -27.5 ps FF in every mode (`sync_rst_n` into `u_axil_regs`, 11 endpoints) (open) | release 1.1, `signoff run signoff/awb_top.toml --record` |
-| Flat timing, both levels | slack >= 0 | setup -208.2 ps SS (417 endpoints), +79.1 ps FF; hold -10.6 ps SS, -27.5 ps FF in func and mbist; shift passes; no warning (open) | release 1.1, `make flat-timing` |
-| Global route, top | no overflow | 57 gcells (M2 24, M4 17, M6 16), cleared by the detailed route (open) | release 1.1, `make grt-top` |
-| Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release 1.1, `signoff run signoff/awb_top.toml --record` |
-| Static IR drop, top share | <= 2.0% | 1.60% VDD, 1.81% VSS | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Core clock, top, signed off | slack >= 0, every mode and corner | setup -140.1 ps at func and mbist SS (169 endpoints, TNS -8.51 ns; `s_axil_awvalid` to `u_axil_regs.write_strobe[1]`), met at TT and FF; output setup met; hold met at SS, -10.6 ps TT, -26.7 ps FF in every mode (`sync_rst_n` into `u_axil_regs`) (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Flat timing, both levels | slack >= 0 | setup -140.1 ps SS (169 endpoints), +182.5 ps FF; hold +10.8 ps SS, -26.7 ps FF in func and mbist (9 endpoints); shift passes; no warning (open) | release 1.2, `make flat-timing` |
+| Global route, top | no overflow | 21 gcells, cleared by the detailed route (open) | release 1.2, `make grt-top` |
+| Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Static IR drop, top share | <= 2.0% | 1.64% VDD, 2.17% VSS at `clkbuf_5_27__f_clk_regs` in the channel between `u_stats2` and `u_stats3` (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
-| Port-register skew, top | within 44.4 ps of the mean | core_clk 35.0 ps at SS, 15.5 ps at TT, 19.0 ps at FF (0 of 135 over); cfg_clk 66.5 ps against 88.9 ps; met | release 1.1, `signoff run signoff/awb_top.toml --record` |
-| Clock-pin slew at TT, top | <= 60 ps | 114.1 ps on the clock pin of `u_search.u_mbist128.expect_pipe` (open) | release 1.1, `signoff run signoff/awb_top.toml --record` |
-| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 31 pins over 320 ps at SS, 17 at TT, 16 at FF (worst 723.8 ps, `wire15171`, a register-tree repeater at the end of a 192 um wire); none over a capacitance limit (open) | release 1.1, `signoff run signoff/awb_top.toml --record` |
-| Tap distance, top | <= 30 um | met (12.4 um at most) | release 1.1, `signoff run signoff/awb_top.toml --record` |
-| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 117.8 ps at SS, 83.0 ps at FF, gain3 33.6 ps at SS (open); gain0, gain1, gain2, phase, MBIST pass | release 1.1, `scripts/check_level.tcl` |
-| Power at the workload, top | estimate | 86.42 mW at TT | release 1.1, `signoff run signoff/awb_top.toml --record` |
+| Port-register skew, top | within 44.4 ps of the mean | core_clk 45.2 ps at SS (1 of 135 over), 55.0 ps at TT (33), 56.6 ps at FF (64), the gain1 registers late; cfg_clk 66.9 ps against 88.9 ps, met (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Clock-pin slew at TT, top | <= 60 ps | 59.4 ps at `u_axil_regs.gain_copy[100]/CLK`, met | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 19 pins over 320 ps at SS, 4 at TT, 4 at FF (worst 425.5 ps, `wire13807/A`); none over a capacitance limit (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Tap distance, top | <= 30 um | met | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 127.0 ps at SS, 89.5 ps at FF (open); gain0 to gain3 2.0 to 5.6 ps, phase, MBIST pass | release 1.2, `scripts/check_level.tcl` |
+| Power at the workload, top | estimate | 85.93 mW at TT | release 1.2, `signoff run signoff/awb_top.toml --record` |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
-| SLVT share | <= 25% | 14.0% top, 14.5% partition, 14.2% block | `scripts/check_level.tcl` in release 1.1 |
+| SLVT share | <= 25% | 11.0% top, 14.5% partition, 12.7% block | `scripts/check_level.tcl` in release 1.2 |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` |
 | Die | rectangle near 1.6:1, 75,962 um2 | 348.624 x 217.890 um, 75,962 um2 (1.600:1) | `make floorplan-top` |
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
@@ -81,10 +88,10 @@ default; no release was built with them yet.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at ae7ba3f |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
-| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.1 |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.1 |
-| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.1 |
-| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.1 |
+| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.2 |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.2 |
+| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.2 |
+| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.2 |
 
 What is closed: specification and reference models, RTL (frozen at
 ae7ba3f), both testbenches with their mutant and coverage bars, constraints
@@ -92,26 +99,22 @@ for `func`, `shift` and `mbist` at both levels, the partition through
 sign-off, and for the top: the floorplan from the data flow, the repair
 after global routing and the last-violation round inside `make
 final-top`, detailed routing with no violation, the tap distance, the
-output setup, the port-register skew at every corner, the shift-mode hold
-from the data ports, the grid and IR drop, DRC, LVS, gatesim, equivalence,
-flat-timing constraints without warnings, the TAP and MBIST netlist
-simulations, the chain and TAP instruction lists in `handoff/`, `make
-handoff` for the views, and `make signoff` runs from a clean checkout
-(releases 1.0 and 1.1).
+output setup, the clock-pin slew, the shift-mode hold, the grid, DRC, LVS,
+gatesim, equivalence, flat-timing constraints without warnings, the gain
+port-register spreads, the TAP and MBIST netlist simulations, the chain
+and TAP instruction lists in `handoff/`, `make handoff` for the views, and
+`make signoff` runs from a clean checkout (releases 1.0 to 1.2).
 
-What is open stands in `signoff/pending` with release 1.1's figures, its
-causes and its attempts, and in sections 8 and 9 of the eighth-pass
-record: setup at SS, led by the table read's data, whose registers a
-branch of the register tree that runs up and down the partitions clocks
-late, then `u_gain_smooth`, the AXI4-Lite write strobe and the reset
-trunk; hold at FF and TT from the reset into `u_axil_regs`; the clock-pin
-slew of one pin; 31 pins over the slew limit, led by that branch's
-repeater; the level checks' spreads of AXI4-Lite and gain3; and flat setup
-and hold. Setup at SS has been attempted in the third to eighth passes
-without closing; the tree placed again with the read's launch registers
-balanced (trial d) is the next release's candidate and has not been
-signed off. The TAP and MBIST simulations ran without SDF delays
-(`runs/netlist_sim.rst`).
+What is open stands in `signoff/pending` with release 1.2's figures, its
+causes and its attempts, and in sections 6 and 8 of the ninth-pass
+record: setup at SS, led by the AXI4-Lite write address path that the
+round padded with hold buffers, then the config registers into
+`zone_timer` and the gain calculation; hold at FF and TT from the reset
+into `u_axil_regs`; the core_clk port-register skew at TT and FF; the IR
+drop on VSS; 19 pins over the slew limit; the level checks' AXI4-Lite
+spread; and flat setup and hold. Setup at SS has been attempted in the
+third to ninth passes without closing. The TAP and MBIST simulations ran
+without SDF delays (`runs/netlist_sim.rst`).
 
 ## Tools
 
@@ -164,12 +167,15 @@ read multiplexer beside the AXI4-Lite read data, 2 only the gating; runs
 B and D, section 13 of that record); 0 leaves the table read to the
 placer.
 
-`make AWB_CLOCK_BRANCH=2 AWB_BALANCE_LAUNCH='u_search.tbl_ack* u_search.tbl_rdata*' cts-top`
-places the top's tree buffers again after the tree
-(`flow/awb_top/clock_branch.tcl`) and brings the table read's launch
-registers to the clock's mean with the port registers
-(`flow/awb_top/port_balance.tcl`): trial d of the eighth pass. Both are
-off by default.
+The top's tree buffers are placed again after the tree
+(`flow/awb_top/clock_branch.tcl`, `AWB_CLOCK_BRANCH=2`) and the table
+read's launch registers are brought to the clock's mean with the port
+registers (`flow/awb_top/port_balance.tcl`, `AWB_BALANCE_LAUNCH`): trial d
+of the eighth pass, the default since release 1.2. Off by default (trial
+f2 of the ninth pass): `AWB_CLOCK_BRANCH_KEEP=none` places cfg_clk's tree
+again too, `AWB_TREE_BALANCE=1` delays early subtrees to the registers'
+median (`flow/awb_top/tree_balance.tcl`), and `AWB_BALANCE_CFG=1` brings
+cfg_clk's AXI4-Lite registers to core_clk's mean.
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
