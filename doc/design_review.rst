@@ -485,8 +485,8 @@ pass).
 | 33  | clock_branch.tcl placed a      | None yet: clock buffers are to be    | Release 1.2: VSS drop 2.17%        |
 |     | register-tree BUFx8 in the     | kept out of the channels (ninth-pass | against 2% at that buffer (release |
 |     | channel between u_stats2 and   | record, section 6).                  | 1.1: 1.81%). Open.                 |
-|     | u_stats3, whose supply is the  |                                      |                                    |
-|     | thinnest of the core.          |                                      |                                    |
+|     | u_stats3, where both rails'    |                                      |                                    |
+|     | worst drops lie.               |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | 34  | The port balance runs at SS    | None yet: balance at each corner, or | Release 1.2: core_clk port-        |
 |     | alone; on the tree placed      | at the one with the widest spread    | register skew 45.2, 55.0 and 56.6  |

@@ -209,9 +209,10 @@ database with sign-off's SPEF):
   ``u_axil_regs.s_axil_rvalid``), as in release 1.1 (section 3).
 - Port-register skew: core_clk 45.2 ps at SS (1 of 135 over 44.4 ps),
   55.0 ps at TT (33 over) and 56.6 ps at FF (64 over), the gain1
-  registers late. The balance runs at SS alone; after the tree's
-  placement the gain1 branch's wire shares its delay differently between
-  the corners. Release 1.1 met all three corners (35.0, 15.5 and 19.0 ps).
+  registers late. The balance runs at SS alone. That the gain1 branch
+  carries more wire than the mean, whose delay does not shrink with the
+  cells' at TT and FF, is a guess that was not read on the database.
+  Release 1.1 met all three corners (35.0, 15.5 and 19.0 ps).
 - Clock-pin slew at TT: 59.4 ps against 60 ps, met (release 1.1: 114.1
   ps at ``u_mbist128.expect_pipe``, which hung from a branch net 140 um
   from its repeater).
@@ -220,8 +221,10 @@ database with sign-off's SPEF):
   clock_branch.tcl placed in the channel between ``u_stats2`` and
   ``u_stats3`` at (231.0, 132.3); VDD's worst point is beside it
   (``clkbuf_5_22_0_cfg_clk``, 1.64%). The channel has rows there, so the
-  point was legal; its supply is the thinnest of the core. Release 1.1
-  read 1.60% and 1.81%. Clock buffers must keep out of the channels.
+  point was legal; the grid in the channel was not read, but both rails'
+  worst points lie at this spot. Release 1.1
+  read 1.60% and 1.81%. The next fix keeps clock buffers out of the
+  channels (section 8).
 - Slew: 19 pins over 320 ps at SS, 4 at TT and FF, worst ``wire13807/A``
   425.5 ps and ``wire14183/A`` 404.9 ps (release 1.1: 31 pins, worst
   723.8 ps on the register tree's repeater, which the tree's placement
