@@ -473,11 +473,11 @@ pass).
 |     | ps into zone_timer at 530.2    |                                      |                                    |
 |     | ps).                           |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
-| 32  | The round's guard took the     | None yet: the guard list of the port | Release 1.2: the write address     |
-|     | setup slack of the AXI4-Lite   | paths must come from a session with  | path became the worst, -140.1 ps   |
-|     | port paths from a session with | the slow corner alone (ninth-pass    | at sign-off (not among the         |
-|     | both corners loaded (274.6 to  | record, section 6).                  | violations before the shift edge   |
-|     | 381.4 ps on the write address  |                                      | sessions). Open.                   |
+| 32  | The round's guard took the     | The func edge session at SS lowers   | Release 1.2: the write address     |
+|     | setup slack of the AXI4-Lite   | the list to its slow-corner slacks   | path became the worst, -140.1 ps   |
+|     | port paths from a session with | before the shift sessions (eco.tcl,  | at sign-off (not among the         |
+|     | both corners loaded (274.6 to  | trial f3; ninth-pass record,         | violations before the shift edge   |
+|     | 381.4 ps on the write address  | section 5).                          | sessions). Open.                   |
 |     | path), and the shift edge      |                                      |                                    |
 |     | session at SS padded that path |                                      |                                    |
 |     | with hold buffers.             |                                      |                                    |

@@ -164,9 +164,10 @@ func core, before          setup -202.8 ps, hold -52.6 ps    setup -293.5 ps, ho
 func core, after repair    -153.4 ps, -13.7 ps; 904 cells    -250.6 ps, -16.1 ps
 func edge at FF            hold -51.4 to -26.0 ps            hold -14.3 to +2.1 ps
 func edge at SS            setup -117.7 ps, hold -10.4 ps    setup -133.7 ps, hold +0.7 ps
-shift edge at FF           hold -47.1 to -26.4 ps            hold -44.3 to -27.5 ps
-shift edge at SS           hold -36.2 to +10.6 ps, 73        hold -3.4 to +10.8 ps
+shift core                 hold at FF -2.2 to +10.3 ps       no violation (hold +2.1 ps at FF)
+shift edge at SS           hold -36.2 to +10.6 ps, 73        no violation (hold +1.3 ps)
                            buffers
+shift edge at FF           hold -47.1 to -26.4 ps            no violation (hold +2.1 ps)
 =========================  ================================  ================================
 
 A probe on trial f2's result with the round's last SPEF (func, SS): setup
@@ -176,7 +177,19 @@ A probe on trial f2's result with the round's last SPEF (func, SS): setup
 -107.1 ps), the gain calculation's chroma (4, -40.7 ps). Release 1.2
 signed off at -140.1 ps, TNS -8.51 ns, 169 endpoints (section 6). Trial f2
 was not taken to sign-off, IR drop, flat timing or the level checks; the
-switches stay off by default.
+switches stay off by default. No shift session of trial f2 found a hold
+miss, so the AXI4-Lite port paths got no
+hold buffers there (release 1.2: 73 at SS, section 6), and the hold at FF
+that release 1.2 misses in every mode read +2.1 ps in the round's FF
+sessions.
+
+Trial f3 is trial f2's round again (eight threads) with the guard fix of
+section 8 in eco.tcl: the func edge session at SS writes the setup slack
+of the nets on paths under 400 ps with the slow corner alone and lowers
+the core session's list to it (FLW 1004: 15,560 nets read, 5,026 lowered
+or added). Every session gave trial f2's figures, since no later session
+of that layout needed the list's shift-mode use; the fix was not judged
+on a layout whose shift sessions repair hold.
 
 6. Release 1.2
 ==============
@@ -247,10 +260,10 @@ database with sign-off's SPEF):
 8. Next fixes
 =============
 
-- The round's guard for the port paths: write the setup slack list in a
-  session with the slow corner alone (the func edge session at SS), or
-  take the lower of both, before any shift session pads the AXI4-Lite
-  port paths (section 6).
+- The round's guard for the port paths: in the flow since trial f3 (the
+  func edge session at SS lowers the list to its own slow-corner slacks
+  before the shift sessions), not yet judged on a layout whose shift
+  sessions repair hold (section 5).
 - Clock buffers out of the channels between the partitions
   (clock_branch.tcl's legal points), for the IR drop on VSS.
 - The port balance at each corner, or at the corner with the widest

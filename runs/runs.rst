@@ -115,6 +115,7 @@ flat timing, rel. 1.2   both       3aa9f43  sign-off    -140.1    -8,514    -26.
 global rt., trial f2    awb_top    (work)   global rt.  -98.6     -2,817    +10.1   48        n/a  75,962  awb_top_ninth_pass.rst
 global rt., trial g     awb_top    (work)   global rt.  -123.2    -6,404    -33.3   55        n/a  75,962  awb_top_ninth_pass.rst
 round, trial f2         awb_top    (work)   round       -133.7    -2,188    +2.1    48        0    75,962  awb_top_ninth_pass.rst
+round, trial f3         awb_top    (work)   round       -133.7    -2,188    +2.1    48        0    75,962  awb_top_ninth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -163,6 +163,30 @@ if { $scope eq "core" } {
   set count [write_setup_guard $guard_file 400 -corner slow]
   utl::info FLW 985 "eco: setup slack at SS of $count nets written"
 }
+# The func edge session at SS times the slow corner alone, as sign-off
+# does, and lowers the list's slacks to its own. With both corners loaded
+# the core session read 274.6 ps of setup slack on the AXI4-Lite write
+# address path of release 1.2, which sign-off times at -140.1 ps: the port
+# budgets' reference mixes the corners. The shift edge session at SS then
+# put hold buffers on it (ninth-pass record, section 6).
+if { $scope eq "edge" && $mode eq "func" && $corners eq "slow" } {
+  set core_slack [read_setup_guard $guard_file]
+  set count [write_setup_guard $guard_file.slow 400]
+  set lowered 0
+  dict for { name slack } [read_setup_guard $guard_file.slow] {
+    if { ![dict exists $core_slack $name] || [dict get $core_slack $name] > $slack } {
+      dict set core_slack $name $slack
+      incr lowered
+    }
+  }
+  set stream [open $guard_file w]
+  dict for { name slack } $core_slack {
+    puts $stream [format "%s %.1f" $name $slack]
+  }
+  close $stream
+  file delete $guard_file.slow
+  utl::info FLW 1004 "eco: setup slack at SS alone of $count nets read, $lowered lowered or added"
+}
 # The shift edge sessions put hold delay on the data ports' paths, whose
 # setup binds in func: they are guarded by the lower of the two modes'
 # setup slacks at SS (the func list is written by the func core session,

@@ -25,8 +25,12 @@ section 6 of `runs/awb_top_ninth_pass.rst`, its figures in
 another run; the run of each figure is in `runs/runs.rst`. The hand-off
 views and the figures of `doc/integration.rst` are still release 1.0's
 (a45fb8d, `runs/release_1.0.rst`). The files of this commit differ from
-3aa9f43 by switches that are off by default and one added stop in the port
-balance (FLW 949), so `make signoff` here builds release 1.2's layout.
+3aa9f43 by switches that are off by default, one added stop in the port
+balance (FLW 949) and the round's guard, which its func edge session at
+SS now lowers to slow-corner slacks before the shift sessions (trial f3
+of the ninth pass; not yet judged on a layout whose shift sessions repair
+hold). `make signoff` here therefore builds release 1.2's layout up to the
+round, and its round may differ from release 1.2's.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
