@@ -187,9 +187,11 @@ Trial f3 is trial f2's round again (eight threads) with the guard fix of
 section 8 in eco.tcl: the func edge session at SS writes the setup slack
 of the nets on paths under 400 ps with the slow corner alone and lowers
 the core session's list to it (FLW 1004: 15,560 nets read, 5,026 lowered
-or added). Every session gave trial f2's figures, since no later session
-of that layout needed the list's shift-mode use; the fix was not judged
-on a layout whose shift sessions repair hold.
+or added). The func edge session at FF then held 6,695 nets against
+trial f2's 6,041 and, like it, inserted 48 hold buffers and reached
++2.1 ps; every session's slack equalled trial f2's, and the shift
+sessions again found no hold miss, so the fix was not judged on a layout
+whose shift sessions repair hold.
 
 6. Release 1.2
 ==============
