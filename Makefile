@@ -23,11 +23,17 @@ export AWB_TABLE_READ
 # the tree builder leaves the register tree's buffers at the partitions'
 # north and south edges, so the table read's branch runs the partitions'
 # length (eighth-pass record, section 8); in trial d the round's SS
-# session read -117.7 ps against release 1.1's -207.8 ps.
+# session read -117.7 ps against release 1.1's -207.8 ps. Default KEEP
+# none: trial f2 of the ninth-pass record (section 4) placed cfg_clk's tree
+# again with the two balances below. AWB_CLOCK_BRANCH_CHANNEL um: channels
+# between blocks narrower than this hold no tree buffer (release 1.2's
+# largest VSS drop sat on a BUFx8 in the 10 um channel between u_stats2
+# and u_stats3; ninth-pass record, section 8); 0 turns it off.
 AWB_CLOCK_BRANCH ?= 2
 AWB_CLOCK_BRANCH_DETOUR ?= 20
-AWB_CLOCK_BRANCH_KEEP ?= clkbuf_0_cfg_clk
-export AWB_CLOCK_BRANCH AWB_CLOCK_BRANCH_DETOUR AWB_CLOCK_BRANCH_KEEP
+AWB_CLOCK_BRANCH_KEEP ?= none
+AWB_CLOCK_BRANCH_CHANNEL ?= 12
+export AWB_CLOCK_BRANCH AWB_CLOCK_BRANCH_DETOUR AWB_CLOCK_BRANCH_KEEP AWB_CLOCK_BRANCH_CHANNEL
 # Registers brought to core_clk's mean arrival with the port registers
 # after the tree (flow/awb_top/port_balance.tcl), as glob patterns of
 # instance names. Default: the table read's launch registers, clocked up
@@ -42,12 +48,13 @@ export AWB_BALANCE_LAUNCH
 # the ninth-pass record, section 4) setup at SS after the round read, in a
 # probe on the round's parasitics,
 # -133.7 ps with TNS -2.19 ns against release 1.2's -140.1 ps and -8.51 ns
-# at sign-off; not yet built as a release, so off by default.
-AWB_TREE_BALANCE ?= 0
+# at sign-off, and the round's FF sessions read hold +2.1 ps against
+# -26.0 ps; on by default from release 1.3.
+AWB_TREE_BALANCE ?= 1
 export AWB_TREE_BALANCE
 # cfg_clk's AXI4-Lite port registers brought to core_clk's mean with the
 # port registers (flow/awb_top/port_balance.tcl): 1 on, 0 off.
-AWB_BALANCE_CFG ?= 0
+AWB_BALANCE_CFG ?= 1
 export AWB_BALANCE_CFG
 
 .DEFAULT_GOAL := all
@@ -217,7 +224,7 @@ balance_stage = $(if $(wildcard flow/$(DESIGN_$(1))/port_balance.tcl),$(foreach 
     BALANCE_CORNER=$(word 1,$(subst :, ,$(session))) BALANCE_ACTION=$(word 2,$(subst :, ,$(session))) run &&)) true
 
 define backend_stages
-$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP) launch $(AWB_BALANCE_LAUNCH) tree $(AWB_TREE_BALANCE) cfg $(AWB_BALANCE_CFG))))
+$(eval $(call content_stamp,$(1),cts,$(call stamp,$(1),place).done,$(call BACKEND_FILES,$(1)) $(call CLOCK_FILES,$(1)) $(call stamp,$(1),place).done,$(DONT_USE_PNR)$(if $(filter top,$(1)), branch $(AWB_CLOCK_BRANCH) $(AWB_CLOCK_BRANCH_DETOUR) $(AWB_CLOCK_BRANCH_KEEP) $(AWB_CLOCK_BRANCH_CHANNEL) launch $(AWB_BALANCE_LAUNCH) tree $(AWB_TREE_BALANCE) cfg $(AWB_BALANCE_CFG))))
 $(call stamp,$(1),cts).done: $(call stamp,$(1),cts).sha
 	$(call orfs_backend,$(1)) do-cts
 	$(call balance_stage,$(1),4_cts.odb)

@@ -25,7 +25,8 @@
 # AWB_CLOCK_BRANCH = 2: the tree is placed again as a whole (below).
 #
 # A legal spot is a point of a 1 um grid that lies on a placement row and
-# outside every block (partition or SRAM, with a 1 um halo). The repair of
+# outside every block (partition or SRAM, with a 1 um halo) and every
+# narrow channel between two blocks (below). The repair of
 # long clock wires runs again after the moves, and detailed placement in
 # clock.tcl legalizes the moved buffers.
 set block [ord::get_db_block]
@@ -46,6 +47,45 @@ foreach inst [$block getInsts] {
 }
 if { [llength $::branch_blocks] == 0 } {
   utl::error FLW 926 "clock_branch: no block found"
+}
+
+# Channels: the strip between two blocks whose facing edges are closer
+# than AWB_CLOCK_BRANCH_CHANNEL um (halo included), over the span that
+# both blocks share, is not a legal spot either. On release 1.2 this pass
+# put clkbuf_5_27__f_clk_regs, a BUFx8 of the register tree, in the 10 um
+# channel between u_stats2 and u_stats3 at (231.0, 132.3); sign-off's
+# IR analysis put the largest VSS drop of the top there (2.17% against
+# 2%), since the grid's straps over that channel are few. 0 turns this off.
+set ::branch_channels {}
+set branch_channel_limit [expr { double($::env(AWB_CLOCK_BRANCH_CHANNEL)) }]
+if { $branch_channel_limit > 0.0 } {
+  foreach a $::branch_blocks {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $::branch_blocks {
+      lassign $b bx0 by0 bx1 by1
+      # b east of a, sharing a north-south span
+      set gap [expr { $bx0 - $ax1 }]
+      set sy0 [expr { max($ay0, $by0) }]
+      set sy1 [expr { min($ay1, $by1) }]
+      if { $gap > 0.0 && $gap < $branch_channel_limit && $sy1 > $sy0 } {
+        lappend ::branch_channels [list $ax1 $sy0 $bx0 $sy1]
+      }
+      # b north of a, sharing an east-west span
+      set gap [expr { $by0 - $ay1 }]
+      set sx0 [expr { max($ax0, $bx0) }]
+      set sx1 [expr { min($ax1, $bx1) }]
+      if { $gap > 0.0 && $gap < $branch_channel_limit && $sx1 > $sx0 } {
+        lappend ::branch_channels [list $sx0 $ay1 $sx1 $by0]
+      }
+    }
+  }
+  if { [llength $::branch_channels] == 0 } {
+    utl::error FLW 1005 "clock_branch: no channel narrower than $branch_channel_limit um between blocks"
+  }
+  foreach box $::branch_channels {
+    lassign $box x0 y0 x1 y1
+    utl::info FLW 1006 [format "clock_branch: channel (%.1f, %.1f) to (%.1f, %.1f) kept free of tree buffers" $x0 $y0 $x1 $y1]
+  }
 }
 
 # Placement rows by row index: the channels between the partitions have
@@ -118,7 +158,7 @@ proc clock_branch_legal { x y } {
   if { $x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1 } {
     return 0
   }
-  foreach box $::branch_blocks {
+  foreach box [concat $::branch_blocks $::branch_channels] {
     lassign $box bx0 by0 bx1 by1
     if { $x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 } {
       return 0
