@@ -28,7 +28,8 @@ export AWB_TABLE_READ
 # again with the two balances below. AWB_CLOCK_BRANCH_CHANNEL um: channels
 # between blocks narrower than this hold no tree buffer (release 1.2's
 # largest VSS drop sat on a BUFx8 in the 10 um channel between u_stats2
-# and u_stats3; ninth-pass record, section 8); 0 turns it off.
+# and u_stats3); 0 turns it off. In trial h of the tenth-pass record the
+# round's SS session read -70.3 ps with 12 um against trial f2's -133.7 ps.
 AWB_CLOCK_BRANCH ?= 2
 AWB_CLOCK_BRANCH_DETOUR ?= 20
 AWB_CLOCK_BRANCH_KEEP ?= none

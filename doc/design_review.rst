@@ -462,14 +462,14 @@ pass).
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | No. | Finding                        | Fix                                  | Judged by                          |
 +=====+================================+======================================+====================================+
-| 31  | The three clock trees spread   | Not in the release. tree_balance.tcl | Trial f2: global route -144.9 to   |
-|     | the registers' clock arrival   | (AWB_TREE_BALANCE) delays early      | -98.6 ps (TNS -8,627 to -2,817     |
-|     | over 280 to 450 ps at SS       | subtrees to the median; with         | ps); after the round -133.7 ps,    |
-|     | (core_clk 550 to 950 ps,       | cfg_clk's tree placed again and its  | TNS -2.19 ns (probe). Not signed   |
-|     | cfg_clk 585 to 940 ps on trial | AXI4-Lite registers balanced (trial  | off. Open.                         |
-|     | d), and the worst paths ran    | f2, ninth-pass record, sections 4    |                                    |
-|     | from late launches into early  | and 5).                              |                                    |
-|     | captures (cfg_min_sum at 915.4 |                                      |                                    |
+| 31  | The three clock trees spread   | tree_balance.tcl (AWB_TREE_BALANCE)  | Sign-off of trial f3 in its own    |
+|     | the registers' clock arrival   | delays early subtrees to the median; | build (tenth-pass record, section  |
+|     | over 280 to 450 ps at SS       | with cfg_clk's tree placed again and | 3): setup -140.1 to -133.7 ps, TNS |
+|     | (core_clk 550 to 950 ps,       | its AXI4-Lite registers balanced     | -8.51 to -2.19 ns, hold met at     |
+|     | cfg_clk 585 to 940 ps on trial | (trial f2, ninth-pass record,        | every corner (release 1.2: -26.7   |
+|     | d), and the worst paths ran    | sections 4 and 5). On by default     | ps at FF), AXI4-Lite spread 127.0  |
+|     | from late launches into early  | since the tenth pass; not yet in a   | to 39.8 ps at SS. Open.            |
+|     | captures (cfg_min_sum at 915.4 | release.                             |                                    |
 |     | ps into zone_timer at 530.2    |                                      |                                    |
 |     | ps).                           |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
@@ -482,11 +482,13 @@ pass).
 |     | session at SS padded that path |                                      |                                    |
 |     | with hold buffers.             |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
-| 33  | clock_branch.tcl placed a      | None yet: clock buffers are to be    | Release 1.2: VSS drop 2.17%        |
-|     | register-tree BUFx8 in the     | kept out of the channels (ninth-pass | against 2% at that buffer (release |
-|     | channel between u_stats2 and   | record, section 6).                  | 1.1: 1.81%). Open.                 |
-|     | u_stats3, where both rails'    |                                      |                                    |
-|     | worst drops lie.               |                                      |                                    |
+| 33  | clock_branch.tcl placed a      | Tree buffers kept out of channels    | Trial h: IR drop VDD 1.12%, VSS    |
+|     | register-tree BUFx8 in the     | between blocks narrower than         | 1.26%, passed (trial f3 2.08% on   |
+|     | channel between u_stats2 and   | AWB_CLOCK_BRANCH_CHANNEL = 12 um     | VSS); setup -146.8 ps. Open.       |
+|     | u_stats3, beside two cfg_clk   | (clock_branch.tcl, trial h; tenth-   |                                    |
+|     | BUFx12f of the tree kept as    | pass record, section 4). Not yet in  |                                    |
+|     | built, where both rails' worst | a release.                           |                                    |
+|     | drops lie.                     |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
 | 34  | The port balance runs at SS    | None yet: balance at each corner, or | Release 1.2: core_clk port-        |
 |     | alone; on the tree placed      | at the one with the widest spread    | register skew 45.2, 55.0 and 56.6  |

@@ -116,6 +116,10 @@ global rt., trial f2    awb_top    (work)   global rt.  -98.6     -2,817    +10.
 global rt., trial g     awb_top    (work)   global rt.  -123.2    -6,404    -33.3   55        n/a  75,962  awb_top_ninth_pass.rst
 round, trial f2         awb_top    (work)   round       -133.7    -2,188    +2.1    48        0    75,962  awb_top_ninth_pass.rst
 round, trial f3         awb_top    (work)   round       -133.7    -2,188    +2.1    48        0    75,962  awb_top_ninth_pass.rst
+sign-off, trial f3      awb_top    (work)   sign-off    -133.7    -2,188    +1.3    48        0    75,962  awb_top_tenth_pass.rst
+tree stage, trial h     awb_top    ec7e4b2  tree        -178.1    n/a       +13.8   n/a       n/a  75,962  awb_top_tenth_pass.rst
+global rt., trial h     awb_top    ec7e4b2  global rt.  -101.5    n/a       +3.6    31        n/a  75,962  awb_top_tenth_pass.rst
+sign-off, trial h       awb_top    ec7e4b2  sign-off    -146.8    -5,584    n/a     31        0    75,962  awb_top_tenth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -55,7 +55,15 @@ if { [llength $::branch_blocks] == 0 } {
 # put clkbuf_5_27__f_clk_regs, a BUFx8 of the register tree, in the 10 um
 # channel between u_stats2 and u_stats3 at (231.0, 132.3); sign-off's
 # IR analysis put the largest VSS drop of the top there (2.17% against
-# 2%), since the grid's straps over that channel are few. 0 turns this off.
+# 2%), beside two cfg_clk BUFx12f of the tree kept as built. Over y = 120
+# to 140 um that channel carries, per rail, the M1 and M2 row rails, one
+# vertical strap each on M5, M7 and M9, and four M6 and two M8 horizontal
+# straps (probe on trial f2's global route); the partitions beside it
+# have two or three vertical M7 and M9 straps there. In trial h
+# (tenth-pass record) the keep-out at 12 um made setup at SS after the
+# tree stage worse (-178.1 against trial f2's -80.8 ps), about equal at the
+# global route (-101.5 against -98.6 ps) and better in the round's SS
+# session (-70.3 against -133.7 ps). 0 turns this off.
 set ::branch_channels {}
 set branch_channel_limit [expr { double($::env(AWB_CLOCK_BRANCH_CHANNEL)) }]
 if { $branch_channel_limit > 0.0 } {

@@ -25,19 +25,23 @@ section 6 of `runs/awb_top_ninth_pass.rst`, its figures in
 another run; the run of each figure is in `runs/runs.rst`. The hand-off
 views and the figures of `doc/integration.rst` are still release 1.0's
 (a45fb8d, `runs/release_1.0.rst`). The files of this commit differ from
-3aa9f43 by switches that are off by default, one added stop in the port
-balance (FLW 949) and the round's guard, which its func edge session at
-SS now lowers to slow-corner slacks before the shift sessions (trial f3
-of the ninth pass; not yet judged on a layout whose shift sessions repair
-hold). `make signoff` here therefore builds release 1.2's layout up to the
-round, and its round may differ from release 1.2's.
+3aa9f43 in their defaults: trial f2's switches of the ninth pass are now on
+(`AWB_CLOCK_BRANCH_KEEP=none`, `AWB_TREE_BALANCE=1`, `AWB_BALANCE_CFG=1`),
+the round's guard is lowered to slow-corner slacks (FLW 1004), and tree
+buffers are kept out of narrow channels between blocks
+(`AWB_CLOCK_BRANCH_CHANNEL=12`). `make signoff` here therefore builds
+trial h's layout of the tenth pass (`runs/awb_top_tenth_pass.rst`), not
+release 1.2's; no `make signoff` from a clean checkout was run at this
+commit, so no figure below comes from it.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
   frozen; `runs/rtl_freeze.rst`).
 - `awb_top`: `SIGNOFF FAIL`, 25 checks passed; failed: IR drop (VSS
   2.17% against 2%, a register-tree buffer placed in a channel between
-  partitions; it now stands in `signoff/pending`); slack, clocks and
+  partitions; its pending row was removed after trial h of the tenth pass
+  passed the IR check with this commit's defaults, so `signoff run` on
+  release 1.2's layout fails it again); slack, clocks and
   electrical are open under their rows in `signoff/pending`. Placement,
   routing (0 violations), grid, DRC, LVS, equivalence, gate simulation,
   power, mutants and the rest pass. `signoff run --release` was not run,
@@ -64,6 +68,20 @@ balanced (`AWB_BALANCE_CFG=1`): with all three (trial f2) the round's
 result read -133.7 ps with TNS -2.19 ns in a probe, and hold at FF in the
 func sessions was repaired.
 
+The tenth pass (`runs/awb_top_tenth_pass.rst`) ran sign-off on trial f3
+(trial f2's switches with the round's guard fix) in its own build, not
+from a clean checkout (SIGNOFF FAIL): setup at SS -133.7 ps (52 endpoints, TNS -2.19 ns), hold
+met at every corner, core_clk port-register skew 54.1 / 48.7 / 51.6 ps at
+SS / TT / FF, 13 pins over the slew limit at SS (worst 417.1 ps); in its
+level checks the AXI4-Lite spread went from 127.0 to 39.8 ps at SS (met at
+FF, 23.9 ps) and the MBIST port registers' from a pass to 28.1 ps. It then
+tried a keep-out for tree buffers in the channels between the blocks
+(trial h), since release 1.2's worst VSS drop sat on clock buffers in the
+channel between `u_stats2` and `u_stats3`. Trial h (own build, sign-off
+partial when recorded) passes the IR check (VDD 1.12%, VSS 1.26%; trial
+f3 2.08% on VSS) but reads setup -146.8 ps at SS (117 endpoints), worse
+than trial f3's; section 4 of that record gives its figures.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release 1.2, `signoff run signoff/awb_stats.toml --record` |
@@ -72,7 +90,7 @@ func sessions was repaired.
 | Flat timing, both levels | slack >= 0 | setup -140.1 ps SS (169 endpoints), +182.5 ps FF; hold +10.8 ps SS, -26.7 ps FF in func and mbist (9 endpoints); shift passes; no warning (open) | release 1.2, `make flat-timing` |
 | Global route, top | no overflow | 21 gcells, cleared by the detailed route (open) | release 1.2, `make grt-top` |
 | Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Static IR drop, top share | <= 2.0% | 1.64% VDD, 2.17% VSS at `clkbuf_5_27__f_clk_regs` in the channel between `u_stats2` and `u_stats3` (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Static IR drop, top share | <= 2.0% | 1.64% VDD, 2.17% VSS at `clkbuf_5_27__f_clk_regs` in the channel between `u_stats2` and `u_stats3`; trial h of the tenth pass (this commit's defaults, own build): 1.12% VDD, 1.26% VSS | release 1.2, `signoff run signoff/awb_top.toml --record` |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
 | Port-register skew, top | within 44.4 ps of the mean | core_clk 45.2 ps at SS (1 of 135 over), 55.0 ps at TT (33), 56.6 ps at FF (64), the gain1 registers late; cfg_clk 66.9 ps against 88.9 ps, met (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
 | Clock-pin slew at TT, top | <= 60 ps | 59.4 ps at `u_axil_regs.gain_copy[100]/CLK`, met | release 1.2, `signoff run signoff/awb_top.toml --record` |
@@ -115,7 +133,7 @@ record: setup at SS, led by the AXI4-Lite write address path that the
 round padded with hold buffers, then the config registers into
 `zone_timer` and the gain calculation; hold at FF and TT from the reset
 into `u_axil_regs`; the core_clk port-register skew at TT and FF; the IR
-drop on VSS; 19 pins over the slew limit; the level checks' AXI4-Lite
+drop on VSS (release 1.2; passed by trial h); 19 pins over the slew limit; the level checks' AXI4-Lite
 spread; and flat setup and hold. Setup at SS has been attempted in the
 third to ninth passes without closing. The TAP and MBIST simulations ran
 without SDF delays (`runs/netlist_sim.rst`).
@@ -175,11 +193,14 @@ The top's tree buffers are placed again after the tree
 (`flow/awb_top/clock_branch.tcl`, `AWB_CLOCK_BRANCH=2`) and the table
 read's launch registers are brought to the clock's mean with the port
 registers (`flow/awb_top/port_balance.tcl`, `AWB_BALANCE_LAUNCH`): trial d
-of the eighth pass, the default since release 1.2. Off by default (trial
-f2 of the ninth pass): `AWB_CLOCK_BRANCH_KEEP=none` places cfg_clk's tree
-again too, `AWB_TREE_BALANCE=1` delays early subtrees to the registers'
-median (`flow/awb_top/tree_balance.tcl`), and `AWB_BALANCE_CFG=1` brings
-cfg_clk's AXI4-Lite registers to core_clk's mean.
+of the eighth pass, the default since release 1.2. On by default since
+the tenth pass (trial f2 of the ninth pass, not yet in a release):
+`AWB_CLOCK_BRANCH_KEEP=none` places cfg_clk's tree again too,
+`AWB_TREE_BALANCE=1` delays early subtrees to the registers' median
+(`flow/awb_top/tree_balance.tcl`), `AWB_BALANCE_CFG=1` brings cfg_clk's
+AXI4-Lite registers to core_clk's mean, and `AWB_CLOCK_BRANCH_CHANNEL=12`
+keeps tree buffers out of channels between blocks narrower than 12 um
+(trial h of the tenth pass; 0 turns it off).
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
