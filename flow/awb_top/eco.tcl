@@ -160,7 +160,7 @@ set block [ord::get_db_block]
 # lack the setup margin for its delay (setup_guard.tcl).
 source $::env(AWB_FLOW_DIR)/setup_guard.tcl
 if { $scope eq "core" } {
-  set count [write_setup_guard $guard_file 400 -corner slow]
+  set count [write_setup_guard $guard_file 400]
   utl::info FLW 985 "eco: setup slack at SS of $count nets written"
 }
 # The func edge session at SS times the slow corner alone, as sign-off

@@ -7,25 +7,59 @@
 # net alone moved the delay upstream onto shared nets: a gain register's
 # port path and the MBIST selects of the FFT buffers' write data took hold
 # buffers meant for one load, and setup at SS then missed by 836.5 and
-# 160.4 ps (runs/awb_top_fourth_pass.rst, section 9). The guard therefore
-# covers every net of the worst setup path into each endpoint.
+# 160.4 ps (runs/awb_top_fourth_pass.rst, section 9).
+#
+# Each net's setup slack is the worst setup slack of any path through it:
+# the slack at the pin that drives it (a cell output or an input port).
+# The list was first built from the worst setup path into each endpoint
+# alone, which gives a net only the slack of the paths that are worst at
+# their endpoints. On trial h of the tenth pass it gave 161.1 ps to the net
+# after u_search.u_hist_load.arrived and 281.1 ps to the one before it; the
+# round's FF session put an HB4xp67 on each (212 ps at SS), and sign-off
+# found -146.8 ps through them into u_hist_load.pair_sum0[15], against
+# -70.3 ps at SS before that session (runs/awb_top_eleventh_pass.rst).
 
-# Setup slack at SS of every net on a setup path under slack_max
-proc write_setup_guard { file slack_max args } {
+# Setup slack of every signal net whose driver has under slack_max ps,
+# from the corners loaded (with both, the worst of the two). Returns the
+# number of nets written.
+proc write_setup_guard { file slack_max } {
+  set block [ord::get_db_block]
   set nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max {*}$args -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max $slack_max] {
-    set slack [expr { 1e12 * [$path_end slack] }]
-    foreach pin [[$path_end path] pins] {
-      set net [$pin net]
-      if { $net eq "NULL" || $net eq "" } {
-        continue
-      }
-      set name [get_full_name $net]
-      if { ![dict exists $nets $name] || [dict get $nets $name] > $slack } {
-        dict set nets $name $slack
-      }
+  set drivers 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    incr drivers
+    set slack [get_property $pin slack_max]
+    if { ![string is double -strict $slack] || $slack >= $slack_max } {
+      continue
     }
+    set net [$pin net]
+    if { $net eq "NULL" || $net eq "" } {
+      continue
+    }
+    set name [get_full_name $net]
+    if { ![dict exists $nets $name] || [dict get $nets $name] > $slack } {
+      dict set nets $name $slack
+    }
+  }
+  foreach port [all_inputs -no_clocks] {
+    incr drivers
+    set slack [get_property $port slack_max]
+    if { ![string is double -strict $slack] || $slack >= $slack_max } {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set name [[$bterm getNet] getName]
+    if { ![dict exists $nets $name] || [dict get $nets $name] > $slack } {
+      dict set nets $name $slack
+    }
+  }
+  # A list that misses nets under slack_max guards nothing: with setup
+  # under it somewhere, at least one net must be written.
+  if { $drivers == 0 || ([sta::worst_slack -max] < $slack_max && [dict size $nets] == 0) } {
+    utl::error FLW 1007 "setup_guard: no net slack read from $drivers drivers (worst setup [sta::worst_slack -max] ps)"
   }
   set stream [open $file w]
   dict for { name slack } $nets {
