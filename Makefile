@@ -57,6 +57,13 @@ export AWB_TREE_BALANCE
 # port registers (flow/awb_top/port_balance.tcl): 1 on, 0 off.
 AWB_BALANCE_CFG ?= 1
 export AWB_BALANCE_CFG
+# Clock delay at the capture registers of crossing paths that still fail
+# setup at SS in the last-violation round (flow/awb_top/capture_delay.tcl):
+# 1 on, 0 off. Off by default: trial i of the eleventh-pass record (section
+# 7) judged it on release 1.3's route at the round only, and no sign-off
+# has read it. With 0 the round is release 1.3's.
+AWB_CAPTURE_DELAY ?= 0
+export AWB_CAPTURE_DELAY
 
 .DEFAULT_GOAL := all
 
@@ -270,7 +277,7 @@ ECO_SESSIONS := func:core func:edge:slow func:edge:fast shift:core shift:edge:sl
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl,$(ECO_SESSIONS)))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl,$(ECO_SESSIONS) capture $(AWB_CAPTURE_DELAY)))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \

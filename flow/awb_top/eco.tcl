@@ -195,7 +195,11 @@ set guard_files [list $guard_file]
 if { $scope eq "edge" && $mode eq "shift" } {
   lappend guard_files [file join $::env(RESULTS_DIR) 5_4_eco_func_guard.txt]
 }
-if { $hold_before >= 0 && !$repair_setup } {
+# The func session at SS alone may add clock delay at the capture
+# registers of failing crossings (capture_delay.tcl, AWB_CAPTURE_DELAY).
+set capture [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
+                    && $::env(AWB_CAPTURE_DELAY) && $setup_before < 0 }]
+if { $hold_before >= 0 && !$repair_setup && !$capture } {
   utl::info FLW 996 "eco: $mode $label has no violation, database left as it is"
   exit
 }
@@ -274,6 +278,18 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
+# Capture delay after the incremental global route has started, so that
+# the new clock nets get guides; its cells count as new for legalization
+# and routing.
+if { $capture } {
+  source $::env(AWB_FLOW_DIR)/capture_delay.tcl
+  set captured [capture_delay 15.0 25.0 $::env(HOLD_SLACK_MARGIN)]
+  utl::info FLW 1010 "eco: $mode $label, $captured capture-delay cells inserted"
+  if { $captured == 0 && [sta::worst_slack -min] >= 0 } {
+    utl::info FLW 996 "eco: $mode $label has no hold violation and no capture delay, database left as it is"
+    exit
+  }
+}
 # Buffer removal and buffering are left out. Buffer removal crashed the
 # resizer on a routed database (signal 11 in UnbufferMove), and buffering
 # stopped the repair with RSZ-0074 (no tree from the global routes for a
