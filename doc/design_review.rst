@@ -496,3 +496,40 @@ pass).
 |     | drifted late at TT and FF.     |                                      | ps (release 1.1 met all three).    |
 |     |                                |                                      | Open.                              |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+10 Eleventh pass
+================
+
+The eleventh pass read why trial h's sign-off missed setup by 76 ps more
+than its round had read, and where the gain port registers drift late
+(Aoraki-AWB run record of the eleventh pass).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 35  | The hold repairs' setup guard  | Each net takes the worst setup slack | Trial h2 (trial h's route, the     |
+|     | gave each net the slack of the | at its driver, read from the timer   | round again with the new guard):   |
+|     | worst setup path into each     | for every driver (setup_guard.tcl,   | sign-off setup -146.8 to -71.7 ps, |
+|     | endpoint only; the round's FF  | write_setup_guard; FLW 1007 stops a  | 117 to 42 endpoints, TNS -5.58 to  |
+|     | session put two HB4xp67 (212   | list that reads no slack; record     | -0.89 ns, hold +3.6 ps, IR 1.26%   |
+|     | ps at SS) on nets listed at    | sections 2 and 3).                   | (record section 3); release 1.3    |
+|     | 161.1 and 281.1 ps, and        |                                      | the same (section 6). Closed.      |
+|     | sign-off read -146.8 ps        |                                      |                                    |
+|     | through them on trial h.       |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 36  | The port balance reads the     | None in the flow. A balance on the   | Trial h2: gain1 +8.3 ps at the     |
+|     | placement estimate, which does | global route (a probe) moved 52      | tree stage, +32.6 ps on the global |
+|     | not see the clock nets'        | leaves but spread the AXI4-Lite      | route, +52.0 ps at sign-off        |
+|     | detours around the partitions  | registers to 108.3 ps and could not  | (record section 4). Open.          |
+|     | (only M7 over them): the east  | add a delay buffer (EST-0104).       |                                    |
+|     | half's net to ``wire15191``    | Next: a balance on the routed        |                                    |
+|     | takes 93.8 ps at SS routed     | parasitics.                          |                                    |
+|     | against 56.8 ps estimated.     |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 37  | Release 1.3's worst path, the  | Clock delay on the capture registers | Trial i, round only: the crossing  |
+|     | gain strobes' crossing into    | of failing crossings in the round's  | -71.7 to +26.2 ps, the session's   |
+|     | ``gain_count`` (-71.7 ps), is  | func session at SS (capture_delay    | worst -31.4 ps; but one chain      |
+|     | launched 158 ps after its      | .tcl, AWB_CAPTURE_DELAY, off by      | overshot its hold bound and two    |
+|     | capture on the late gain       | default; record section 7).          | groups are AXI4-Lite port          |
+|     | branch.                        |                                      | registers. Open.                   |
++-----+--------------------------------+--------------------------------------+------------------------------------+

@@ -146,7 +146,9 @@ was not read.
 
 Trial h's sign-off (``signoff run`` in its own build with the partition's
 release 1.1 sign-off under it, eight threads; partial at the time of this
-record: the checks up to gatesim and rtl had reported):
+record: the checks up to gatesim and rtl had reported; the full verdict
+and the reading of the gap below are in the eleventh-pass record,
+sections 1 and 2):
 
 - IR drop: VDD 1.12%, VSS 1.26% against 2%, passed (trial f3: 1.28% and
   2.08%; release 1.2: 1.64% and 2.17%). The run asks for the pending row

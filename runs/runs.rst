@@ -119,7 +119,13 @@ round, trial f3         awb_top    (work)   round       -133.7    -2,188    +2.1
 sign-off, trial f3      awb_top    (work)   sign-off    -133.7    -2,188    +1.3    48        0    75,962  awb_top_tenth_pass.rst
 tree stage, trial h     awb_top    ec7e4b2  tree        -178.1    n/a       +13.8   n/a       n/a  75,962  awb_top_tenth_pass.rst
 global rt., trial h     awb_top    ec7e4b2  global rt.  -101.5    n/a       +3.6    31        n/a  75,962  awb_top_tenth_pass.rst
-sign-off, trial h       awb_top    ec7e4b2  sign-off    -146.8    -5,584    n/a     31        0    75,962  awb_top_tenth_pass.rst
+sign-off, trial h       awb_top    ec7e4b2  sign-off    -146.8    -5,584    +2.0    31        0    75,962  awb_top_eleventh_pass.rst
+sign-off, trial h2      awb_top    cfcb7e5  sign-off    -71.7     -890      +3.6    31        0    75,962  awb_top_eleventh_pass.rst
+round, release 1.3      awb_top    cfcb7e5  round       -71.7     n/a       +1.2    31        0    75,962  awb_top_eleventh_pass.rst
+sign-off, rel. 1.3      awb_stats  cfcb7e5  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.3.rst
+sign-off, rel. 1.3      awb_top    cfcb7e5  sign-off    -71.7     -890      +3.6    31        0    75,962  release_1.3.rst
+flat timing, rel. 1.3   both       cfcb7e5  sign-off    -71.7     -890      -36.9   n/a       n/a  75,962  release_1.3.rst
+round, trial i          awb_top    (work)   round       -31.4     n/a       +10.1   31        n/a  75,962  awb_top_eleventh_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

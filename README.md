@@ -9,7 +9,7 @@ filter by 2D FFT, adds a bias map, finds the gray point and sends smoothed
 gains per pipe. Configuration is over AXI4-Lite, and MBIST of all 38 SRAM
 macros runs through an IEEE 1149.1 TAP. The target is ASAP7 at 1.125 GHz.
 
-![awb_top of release 1.2, routed after the last-violation round (make signoff from a clean clone, files of 3aa9f43)](runs/awb_top_route.png)
+![awb_top of release 1.3, routed after the last-violation round (make signoff from a clean clone, files of cfcb7e5)](runs/awb_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -17,92 +17,74 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is the layout that `make
-signoff` built from a clean clone at 3aa9f43, with `build/` linked to a
-new, empty folder (`runs/release_1.2.rst`; its stages and sign-off are in
-section 6 of `runs/awb_top_ninth_pass.rst`, its figures in
+The design is **not signed off**. Release 1.3 is the layout that `make
+signoff` built from a clean clone at cfcb7e5, with `build/` linked to a
+new, empty folder (`runs/release_1.3.rst`; its stages and sign-off are in
+section 6 of `runs/awb_top_eleventh_pass.rst`, its figures in
 `runs/signoff.csv`). The figures below are that build's unless a row names
 another run; the run of each figure is in `runs/runs.rst`. The hand-off
 views and the figures of `doc/integration.rst` are still release 1.0's
 (a45fb8d, `runs/release_1.0.rst`). The files of this commit differ from
-3aa9f43 in their defaults: trial f2's switches of the ninth pass are now on
-(`AWB_CLOCK_BRANCH_KEEP=none`, `AWB_TREE_BALANCE=1`, `AWB_BALANCE_CFG=1`),
-the round's guard is lowered to slow-corner slacks (FLW 1004), and tree
-buffers are kept out of narrow channels between blocks
-(`AWB_CLOCK_BRANCH_CHANNEL=12`). `make signoff` here therefore builds
-trial h's layout of the tenth pass (`runs/awb_top_tenth_pass.rst`), not
-release 1.2's; no `make signoff` from a clean checkout was run at this
-commit, so no figure below comes from it.
+cfcb7e5 in documents and in one switch that is off by default
+(`AWB_CAPTURE_DELAY=0`, the capture delay of trial i, judged at the round
+only); with the defaults, `make signoff` here builds release 1.3's layout.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
   frozen; `runs/rtl_freeze.rst`).
-- `awb_top`: `SIGNOFF FAIL`, 25 checks passed; failed: IR drop (VSS
-  2.17% against 2%, a register-tree buffer placed in a channel between
-  partitions; its pending row was removed after trial h of the tenth pass
-  passed the IR check with this commit's defaults, so `signoff run` on
-  release 1.2's layout fails it again); slack, clocks and
-  electrical are open under their rows in `signoff/pending`. Placement,
-  routing (0 violations), grid, DRC, LVS, equivalence, gate simulation,
-  power, mutants and the rest pass. `signoff run --release` was not run,
-  since it is made only when every level passes.
-- `make signoff` ended with three failed steps: signoff-top, flat timing
-  and the level checks; the chain lists, scan shift, reset, TAP and MBIST
-  netlist simulations, TAP list and scan isolation proof pass.
+- `awb_top`: `SIGNOFF OPEN` (not signed off), 26 checks passed; open
+  under their rows in `signoff/pending`: slack (setup -71.7 ps at func
+  and mbist SS, 42 endpoints), clocks (core_clk port-register skew) and
+  electrical (10 pins over the slew limit at SS). Placement, routing (0
+  violations), grid, IR drop, DRC, LVS, equivalence, gate simulation,
+  power, mutants and the rest pass; hold is met at every corner.
+  `signoff run --release` was not run, since it is made only when every
+  level passes.
+- Flat timing failed: setup -71.7 ps at SS, and hold -36.9 ps at SS and
+  -15.3 ps at FF from `scan_in` ports into cfg_clk registers in func and
+  mbist, which the top's sign-off reads as met (cause not read). The
+  chain lists came out unchanged and the partition's scan shift
+  simulation passed; the later steps (the top's scan shift, reset, TAP
+  and MBIST simulations, level checks, scan isolation proof) were still
+  running when this commit was made, so their last complete results are
+  release 1.2's (`runs/release_1.2.rst`) and, for the level checks, trial
+  h2's on the same layout (`runs/awb_top_eleventh_pass.rst`, section 3).
 
-This pass (`runs/awb_top_ninth_pass.rst`) made the eighth pass's trial d
-the flow's default: the tree's buffers placed again and the table read's
-launch registers brought to the clock's mean. From release 1.1 to release
-1.2: setup at SS -208.2 to -140.1 ps (TNS -26.44 to -8.51 ns), the
-clock-pin slew met (114.1 to 59.4 ps at TT), pins over the slew limit 31
-to 19 (worst 723.8 to 425.5 ps), the gain3 spread met; but the VSS drop
-went from 1.81% to 2.17% and the core_clk port-register skew from met to
-55.0 ps at TT and 56.6 ps at FF. It also found that the round's guard
-reads the AXI4-Lite port paths with both corners loaded, about 400 ps
-optimistic, so that the round's shift session padded the write address
-path, now the worst. Off by default and not yet in a release: the
-cfg_clk tree placed again (`AWB_CLOCK_BRANCH_KEEP=none`), early subtrees
-delayed to the registers' median (`AWB_TREE_BALANCE=1`,
-`flow/awb_top/tree_balance.tcl`) and cfg_clk's AXI4-Lite registers
-balanced (`AWB_BALANCE_CFG=1`): with all three (trial f2) the round's
-result read -133.7 ps with TNS -2.19 ns in a probe, and hold at FF in the
-func sessions was repaired.
-
-The tenth pass (`runs/awb_top_tenth_pass.rst`) ran sign-off on trial f3
-(trial f2's switches with the round's guard fix) in its own build, not
-from a clean checkout (SIGNOFF FAIL): setup at SS -133.7 ps (52 endpoints, TNS -2.19 ns), hold
-met at every corner, core_clk port-register skew 54.1 / 48.7 / 51.6 ps at
-SS / TT / FF, 13 pins over the slew limit at SS (worst 417.1 ps); in its
-level checks the AXI4-Lite spread went from 127.0 to 39.8 ps at SS (met at
-FF, 23.9 ps) and the MBIST port registers' from a pass to 28.1 ps. It then
-tried a keep-out for tree buffers in the channels between the blocks
-(trial h), since release 1.2's worst VSS drop sat on clock buffers in the
-channel between `u_stats2` and `u_stats3`. Trial h (own build, sign-off
-partial when recorded) passes the IR check (VDD 1.12%, VSS 1.26%; trial
-f3 2.08% on VSS) but reads setup -146.8 ps at SS (117 endpoints), worse
-than trial f3's; section 4 of that record gives its figures.
+The eleventh pass (`runs/awb_top_eleventh_pass.rst`) found why trial h's
+sign-off read setup 76 ps worse than its round: the hold repairs' setup
+guard gave each net only the slack of the worst path into each endpoint,
+so that the round's FF session put two HB4xp67 cells on nets that it
+listed at 161.1 and 281.1 ps and that carried -146.8 ps at sign-off. The
+guard now reads each net's slack at its driver (cfcb7e5). From release
+1.2 to release 1.3: setup at SS -140.1 to -71.7 ps (169 to 42 endpoints,
+TNS -8.51 to -0.89 ns); hold at TT and FF from -10.6 and -26.7 ps to met
+(+3.6 ps); IR drop on VSS 2.17% to 1.26%, now passed; pins over the slew
+limit at SS 19 to 10 (worst 425.5 to 352.6 ps); but the core_clk
+port-register skew at SS from 45.2 to 52.0 ps (the gain1 branch late on
+its routed clock net, record section 4); the AXI4-Lite spread at SS went
+from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release 1.2, `signoff run signoff/awb_stats.toml --record` |
+| Core clock, partition, signed off | slack >= 0, every mode and corner | setup +4.5 ps (SS), hold +10.4 ps (FF) | release 1.3, `signoff run signoff/awb_stats.toml --record` |
 | Core clock, partition, flat | slack >= 0 | +4.5 ps setup, +10.4 ps hold, all six sessions pass | `scripts/flat_timing.sh --level awb_stats` at ae7ba3f |
-| Core clock, top, signed off | slack >= 0, every mode and corner | setup -140.1 ps at func and mbist SS (169 endpoints, TNS -8.51 ns; `s_axil_awvalid` to `u_axil_regs.write_strobe[1]`), met at TT and FF; output setup met; hold met at SS, -10.6 ps TT, -26.7 ps FF in every mode (`sync_rst_n` into `u_axil_regs`) (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Flat timing, both levels | slack >= 0 | setup -140.1 ps SS (169 endpoints), +182.5 ps FF; hold +10.8 ps SS, -26.7 ps FF in func and mbist (9 endpoints); shift passes; no warning (open) | release 1.2, `make flat-timing` |
-| Global route, top | no overflow | 21 gcells, cleared by the detailed route (open) | release 1.2, `make grt-top` |
-| Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Static IR drop, top share | <= 2.0% | 1.64% VDD, 2.17% VSS at `clkbuf_5_27__f_clk_regs` in the channel between `u_stats2` and `u_stats3`; trial h of the tenth pass (this commit's defaults, own build): 1.12% VDD, 1.26% VSS | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Core clock, top, signed off | slack >= 0, every mode and corner | setup -71.7 ps at func and mbist SS (42 endpoints, TNS -0.89 ns; `gain_valid[3]` to `u_axil_regs.gain_count[63]`), met at TT and FF; hold met at every corner (+3.6 ps) (open) | release 1.3, `signoff run signoff/awb_top.toml --record` |
+| Flat timing, both levels | slack >= 0 | setup -71.7 ps SS (42 endpoints), +189.7 ps FF; hold -36.9 ps SS (3 endpoints), -15.3 ps FF (2) in func and mbist, `scan_in` into cfg_clk registers, where sign-off reads hold met; shift passes; no warning (open) | release 1.3, `make flat-timing` |
+| Global route, top | no overflow | 31 gcells, cleared by the detailed route (open) | trial h of the tenth pass, whose global route release 1.3 repeats |
+| Routing, top | signals on M2 to M7, no violation | none above M7, 0 violations after the last-violation round | release 1.3, `signoff run signoff/awb_top.toml --record` |
+| Static IR drop, top share | <= 2.0% | 1.26% (8.79 mV) on the worst rail, passed | release 1.3, `signoff run signoff/awb_top.toml --record` |
 | Static IR drop, partition share | <= 0.4% | 0.31% VDD, 0.26% VSS | `signoff run signoff/awb_stats.toml` at e636868 |
-| Port-register skew, top | within 44.4 ps of the mean | core_clk 45.2 ps at SS (1 of 135 over), 55.0 ps at TT (33), 56.6 ps at FF (64), the gain1 registers late; cfg_clk 66.9 ps against 88.9 ps, met (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Clock-pin slew at TT, top | <= 60 ps | 59.4 ps at `u_axil_regs.gain_copy[100]/CLK`, met | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 19 pins over 320 ps at SS, 4 at TT, 4 at FF (worst 425.5 ps, `wire13807/A`); none over a capacitance limit (open) | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Tap distance, top | <= 30 um | met | release 1.2, `signoff run signoff/awb_top.toml --record` |
-| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 127.0 ps at SS, 89.5 ps at FF (open); gain0 to gain3 2.0 to 5.6 ps, phase, MBIST pass | release 1.2, `scripts/check_level.tcl` |
-| Power at the workload, top | estimate | 85.93 mW at TT | release 1.2, `signoff run signoff/awb_top.toml --record` |
+| Port-register skew, top | within 44.4 ps of the mean | core_clk 52.0 ps at SS, 56.3 ps at TT, 57.0 ps at FF (33 of 135 over each, `gain1_data[7]` late); cfg_clk met (open) | release 1.3, `signoff run signoff/awb_top.toml --record` |
+| Clock-pin slew at TT, top | <= 60 ps | met | release 1.3, `signoff run signoff/awb_top.toml --record` |
+| Pin slew and capacitance, top | <= 320 ps, Liberty limits | 10 pins over 320 ps at SS, 4 at TT, 4 at FF (worst 352.6 ps, `wire14183/A`); none over a capacitance limit (open) | release 1.3, `signoff run signoff/awb_top.toml --record` |
+| Tap distance, top | <= 30 um | met | release 1.3, `signoff run signoff/awb_top.toml --record` |
+| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 40.3 ps at SS (open); gain0 to gain3 1.7 to 6.3 ps, MBIST 17.7 ps pass | trial h2 (release 1.3's layout), `scripts/check_level.tcl` |
+| Power at the workload, top | estimate | 85.98 mW at TT | release 1.3, `signoff run signoff/awb_top.toml --record` |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
-| SLVT share | <= 25% | 11.0% top, 14.5% partition, 12.7% block | `scripts/check_level.tcl` in release 1.2 |
+| SLVT share | <= 25% | 11.0% top, 14.5% partition, 12.7% block | `scripts/check_level.tcl` on trial h2 (release 1.3's layout) |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` |
 | Die | rectangle near 1.6:1, 75,962 um2 | 348.624 x 217.890 um, 75,962 um2 (1.600:1) | `make floorplan-top` |
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
@@ -120,23 +102,25 @@ ae7ba3f), both testbenches with their mutant and coverage bars, constraints
 for `func`, `shift` and `mbist` at both levels, the partition through
 sign-off, and for the top: the floorplan from the data flow, the repair
 after global routing and the last-violation round inside `make
-final-top`, detailed routing with no violation, the tap distance, the
-output setup, the clock-pin slew, the shift-mode hold, the grid, DRC, LVS,
-gatesim, equivalence, flat-timing constraints without warnings, the gain
-port-register spreads, the TAP and MBIST netlist simulations, the chain
-and TAP instruction lists in `handoff/`, `make handoff` for the views, and
-`make signoff` runs from a clean checkout (releases 1.0 to 1.2).
+final-top`, detailed routing with no violation, hold at every corner and
+mode, the IR drop, the tap distance, the output setup, the clock-pin slew,
+the grid, DRC, LVS, gatesim, equivalence, flat-timing constraints without
+warnings, the gain port-register spreads, the TAP and MBIST netlist
+simulations, the chain and TAP instruction lists in `handoff/`, `make
+handoff` for the views, and `make signoff` runs from a clean checkout
+(releases 1.0 to 1.3).
 
-What is open stands in `signoff/pending` with release 1.2's figures, its
-causes and its attempts, and in sections 6 and 8 of the ninth-pass
-record: setup at SS, led by the AXI4-Lite write address path that the
-round padded with hold buffers, then the config registers into
-`zone_timer` and the gain calculation; hold at FF and TT from the reset
-into `u_axil_regs`; the core_clk port-register skew at TT and FF; the IR
-drop on VSS (release 1.2; passed by trial h); 19 pins over the slew limit; the level checks' AXI4-Lite
-spread; and flat setup and hold. Setup at SS has been attempted in the
-third to ninth passes without closing. The TAP and MBIST simulations ran
-without SDF delays (`runs/netlist_sim.rst`).
+What is open stands in `signoff/pending` with release 1.3's figures, its
+causes and its attempts, and in sections 4 to 7 and 9 of the
+eleventh-pass record: setup at SS (42 endpoints), led by the gain
+strobes' crossing into `u_axil_regs.gain_count`, whose launch register
+sits on the late gain branch; the core_clk port-register skew (the gain1
+branch's routed clock net detours around the partitions); 10 pins over
+the slew limit on long nets; the level checks' AXI4-Lite spread; flat
+setup. Each has at least three recorded attempts (the pending rows list
+them). Setup at SS has been attempted in the third to eleventh passes
+without closing. The TAP and MBIST simulations ran without SDF delays
+(`runs/netlist_sim.rst`).
 
 ## Tools
 
@@ -194,13 +178,17 @@ The top's tree buffers are placed again after the tree
 read's launch registers are brought to the clock's mean with the port
 registers (`flow/awb_top/port_balance.tcl`, `AWB_BALANCE_LAUNCH`): trial d
 of the eighth pass, the default since release 1.2. On by default since
-the tenth pass (trial f2 of the ninth pass, not yet in a release):
+the tenth pass (trial f2 of the ninth pass, in release 1.3):
 `AWB_CLOCK_BRANCH_KEEP=none` places cfg_clk's tree again too,
 `AWB_TREE_BALANCE=1` delays early subtrees to the registers' median
 (`flow/awb_top/tree_balance.tcl`), `AWB_BALANCE_CFG=1` brings cfg_clk's
 AXI4-Lite registers to core_clk's mean, and `AWB_CLOCK_BRANCH_CHANNEL=12`
 keeps tree buffers out of channels between blocks narrower than 12 um
-(trial h of the tenth pass; 0 turns it off).
+(trial h of the tenth pass; 0 turns it off); these are release 1.3's
+defaults. `AWB_CAPTURE_DELAY=1` (off by default) lets the round's func
+session at SS put clock delay on the capture registers of failing
+crossings (`flow/awb_top/capture_delay.tcl`; trial i of the eleventh
+pass, judged at the round only).
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
