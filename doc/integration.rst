@@ -15,12 +15,12 @@ power grid. The ports and registers are given in the Aoraki-AWB Interface,
 and the function and floorplan in the Aoraki-AWB Specification.
 
 Measured figures name the run and commit that they come from. Top-level
-figures are from the layout of release 1.0 (``make signoff`` from a clean
-clone at a45fb8d) and its sign-off, recorded in the run records "Aoraki-AWB
-release 1.0" and "awb_top: seventh pass, port references and the release
-run", sections 6 and 7, unless a paragraph names another layout. That
-layout is not signed off (the top is SIGNOFF OPEN), so a signed-off
-layout's figures must replace them. Partition figures are from the run
+figures are from the layout of release 1.3 (``make signoff`` from a clean
+clone at cfcb7e5) and its sign-off, recorded in the run records
+"Aoraki-AWB release 1.3", "awb_top: eleventh pass", section 6, and
+"awb_top: twelfth pass", section 2, unless a paragraph names another
+layout. That layout is not signed off (the top is SIGNOFF OPEN), so a
+signed-off layout's figures must replace them. Partition figures are from the run
 record "awb_stats: sign-off record" (commit e636868), which the release
 build repeated.
 
@@ -124,24 +124,26 @@ and ``cfg_phase`` is not used.
 The clock arrival at the port registers of each clock, measured from the
 clock port with extracted parasitics, is listed below in ps. The port
 budgets of section 5 count from the mean. These figures are from the
-release 1.0 layout (clocks check of its sign-off run).
+release 1.3 layout (clocks check of its sign-off run).
 
 ========== ========================== ======= ======= ======= ================
 Clock      Port registers             SS      TT      FF      Run
 ========== ========================== ======= ======= ======= ================
-core_clk   135, mean                  664.6   490.5   390.4   release 1.0
-core_clk   135, latest                723.0   535.6   426.7   release 1.0
-cfg_clk    105, mean                  805.2   610.6   497.5   release 1.0
-tck        21, mean                   255.3   187.7   149.2   release 1.0
-scan_clk   271, mean, mode shift      706.9   526.6   422.6   release 1.0
+core_clk   135, mean                  653.6   470.4   367.3   release 1.3
+core_clk   135, latest                705.7   526.7   424.2   release 1.3
+cfg_clk    105, mean                  624.1   448.3   349.9   release 1.3
+tck        21, mean                   249.6   182.6   144.6   release 1.3
+scan_clk   271, mean, mode shift      644.8   463.8   362.1   release 1.3
 ========== ========================== ======= ======= ======= ================
 
 The specification holds every ``core_clk`` port register within 44.4 ps of
-the mean. On the release 1.0 layout 83 of the 135 miss that target at SS
-and 10 at TT; none misses at FF. The latest is ``gain_valid[0]``'s
-register, 58.3 ps after the mean at SS, and the gain outputs lose that
-time inside the block until a signed-off layout. The ``cfg_clk`` port
-registers lie within 83.6 ps of their mean at SS, inside their 88.9 ps.
+the mean. On the release 1.3 layout 33 of the 135 miss that target at
+each of SS, TT and FF: the registers of ``gain1_data``, whose clock
+branch the routed nets make late. The latest is ``gain1_data[7]``'s
+register, 52.0 ps after the mean at SS, 56.3 ps at TT and 57.0 ps at FF,
+and the gain outputs of pipe 1 lose that time inside the block until a
+signed-off layout. The ``cfg_clk`` port registers lie within 41.2 ps of
+their mean at SS, inside their 88.9 ps.
 
 5 Port budgets
 ==============
@@ -207,9 +209,9 @@ must allow for each.
 ===================
 
 The block draws 86.0 mW at TT on the workload of four pipes accumulating
-while the top searches (sign-off of the release 1.0 layout; 70.1 mW of it
-in the SRAMs, 7.4 mW in the clock trees), which is 123 mA in each rail at
-0.70 V. The figure rests on the stated SRAM powers and is an estimate.
+while the top searches (sign-off of the release 1.3 layout, 85.98 mW;
+70.1 mW of it in the SRAMs, 7.5 mW in the clock trees), which is 123 mA
+in each rail at 0.70 V. The figure rests on the stated SRAM powers and is an estimate.
 
 The bumps lie on a 50 um grid of 7 x 4 centred on the die, with VDD and
 VSS alternating as a checkerboard, so each rail has 14 bumps. The
@@ -221,18 +223,18 @@ exactly this grid.
 
 The 3% limit at 1.25 times the draw is 2.4% at the workload's own draw,
 shared between the levels because their drops add. The measured static
-drop of each rail is listed below, at the top from the release 1.0
+drop of each rail is listed below, at the top from the release 1.3
 sign-off and in the partition from its own sign-off at e636868.
 
 ====== ===== ========= ========= =======
 Rail   Bumps Top       Partition Sum
 ====== ===== ========= ========= =======
-VDD    14    1.79%     0.31%     2.10%
-VSS    14    1.52%     0.26%     1.78%
+VDD    14    1.12%     0.31%     1.43%
+VSS    14    1.26%     0.26%     1.52%
 Share        2.0%      0.4%      2.4%
 ====== ===== ========= ========= =======
 
-At 1.25 times the draw the sums are 2.6% and 2.2% against the 3% limit.
+At 1.25 times the draw the sums are 1.8% and 1.9% against the 3% limit.
 The drop of the bumps and package is not part of these figures.
 
 8 Resets
@@ -340,7 +342,7 @@ histograms of the previous one. With all four pipes ending together, the
 vertical blanking must be at least 211,000 core cycles (187.5 us) at the
 target search time of 14,000 cycles a zone, and 226,000 cycles (200.9 us)
 at the specification's limit of 15,000. The rule is derived in the
-Aoraki-AWB Specification, section 6. The top's testbench in the release 1.0
+Aoraki-AWB Specification, section 6. The top's testbench in the release 1.3
 sign-off run measured 12,243 cycles a zone (ZONE_CYCLES), but the gap
 between zones was not recorded, so the SoC should plan with the target.
 Frames that end while CTRL.hold is 1 wait, and later frames of that pipe
@@ -370,4 +372,6 @@ awb_top_func/shift/mbist.sdc Constraints of each mode
 ============================ =================================================
 
 The chain lists and the TAP instruction list are kept in the hand-off
-folder of the repository.
+folder of the repository. The views were last written from the release
+1.3 layout (``make handoff NUM_CORES=4`` in its build; run record
+"Hand-off views of the routed levels", section 8).

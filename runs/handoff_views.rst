@@ -241,3 +241,30 @@ up to 190 ps on ee172f2 at SS; the cause of that change was not traced.
 The sign-off columns differ further by the 5% derate and
 the BUFx2 drivers, which the model leaves to the SoC's own SDC. The TT
 models were not compared.
+
+8. Views of release 1.3
+=======================
+
+``make handoff NUM_CORES=4`` ran in the release 1.3 build
+(``runs/release_1.3.rst``) after its remaining sign-off steps, at 02:54 on
+2026-12-29, while two round trials shared the machine, and built every
+view of both levels in 9.8 minutes (``make`` exit 0, both ``done`` lists
+written). Sizes in MB:
+
+====================  ==========  ==========
+File                  awb_stats   awb_top
+====================  ==========  ==========
+LEVEL.gds             16.1        98.2
+LEVEL.lef             0.07        0.11
+LEVEL_SS/TT/FF.lib    0.35        0.47
+LEVEL.v               1.25        5.11
+LEVEL_physical.v      2.71        16.5
+LEVEL_SS/TT/FF.spef   15.9        82.5
+LEVEL_func.sdc        0.18        0.63
+LEVEL_shift.sdc       0.18        0.31
+LEVEL_mbist.sdc       0.18        0.63
+====================  ==========  ==========
+
+The comparison with flat timing of section 4 was not repeated on this
+layout; the figures of section 7 (release 1.0) are the latest such
+comparison.

@@ -32,8 +32,9 @@ The release layout is **not signed off**: ``awb_stats`` gives SIGNOFF
 PASS; ``awb_top`` gives SIGNOFF OPEN, since everything that failed
 (slack, clocks, electrical) stands in ``signoff/pending``; ``signoff run
 --release`` was not run, since it is made only when every level passes.
-The steps after the top's sign-off were still running when this record
-was committed (section 2).
+The run was stopped during its MBIST simulation at the end of the session
+that started it; the steps from the MBIST simulation on ran afterwards in
+the same clone and build (section 2).
 
 2. Steps of make signoff
 ========================
@@ -54,11 +55,30 @@ flat-timing          FAIL: func and mbist setup -71.7 ps at SS (42 endpoints,
                      ps at SS, +5.7 ps at FF); no warning, every net
                      annotated
 chain-lists          pass; both lists unchanged
-scan-sim             SCAN SHIFT PASS awb_stats (8 chains, 1,194 checks); the
-                     top's was running when this record was committed
-later steps          reset, TAP and MBIST simulations, TAP list, level checks
-                     and scan isolation proof: not reported here
+scan-sim             SCAN SHIFT PASS awb_stats (8 chains, 1,194 checks) and
+                     awb_top (32 chains, 582 cycles, 9,588 checks)
+reset-xsim           RESET XSIM PASS at both levels
+tap-sim              TAP SIM PASS awb_top (zero delay), 56 checks over 1,732
+                     tck and 38,966 core cycles
+mbist-sim            stopped with the run; run again (below): MBIST SIM PASS
+                     awb_top (zero delay), 86 checks over 1,529 tck cycles
+                     in the fault runs, 60 in the clean ones
+tap-list             written (below); only the netlist's hash changed
+level-checks         (below) FAIL at the top: AXI4-Lite port-register
+                     spread 40.3 ps at SS (``s_axil_rdata[29]`` at 671.2 ps
+                     to ``write_data[0]`` at 711.6 ps) against 27 ps; every
+                     other item passed at SS and FF at both levels
+scan-in-isolation    (below) PASS at both levels (1,062 and 4,788 scan
+                     flops, 0 failures)
 ==================== ==========================================================
+
+The last four steps ran at 02:30 on 2026-12-29, in the release clone and
+build, one ``make`` target each in ``make signoff``'s order
+(``make mbist-sim``, ``tap-list``, ``level-checks``,
+``scan-in-isolation``, ``NUM_CORES=4``), with no file of the clone
+changed; no earlier step ran again. The release's result is therefore
+that of one ``make signoff`` run completed in two parts, not of one
+uninterrupted run.
 
 3. Figures against release 1.2
 ==============================
@@ -101,11 +121,12 @@ Each stands in ``signoff/pending`` with this build's figure and cause
 - Flat setup (the same paths) and flat hold from ``scan_in`` into
   cfg_clk registers in func and mbist (-36.9 ps at SS), which the top's
   sign-off reads as met; the cause was not read.
-- The AXI4-Lite port-register spread (40.3 ps at SS on trial h2's
-  identical layout).
+- The AXI4-Lite port-register spread (40.3 ps at SS, the release's own
+  level check).
 
-The hand-off views of release 1.0 (``runs/handoff_views.rst``) were not
-written again from this build.
+The hand-off views were written again from this build after its last
+steps (``make handoff NUM_CORES=4``, 9.8 minutes; run record "Hand-off
+views of the routed levels", section 8).
 
 ``runs/awb_top_route.png`` is this build's routed top (``make images`` in
 the release clone); ``runs/awb_top_congestion.png`` and the placement

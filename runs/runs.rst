@@ -126,6 +126,7 @@ sign-off, rel. 1.3      awb_stats  cfcb7e5  sign-off    +4.5      0         +10.
 sign-off, rel. 1.3      awb_top    cfcb7e5  sign-off    -71.7     -890      +3.6    31        0    75,962  release_1.3.rst
 flat timing, rel. 1.3   both       cfcb7e5  sign-off    -71.7     -890      -36.9   n/a       n/a  75,962  release_1.3.rst
 round, trial i          awb_top    (work)   round       -31.4     n/a       +10.1   31        n/a  75,962  awb_top_eleventh_pass.rst
+level checks, rel. 1.3  both       cfcb7e5  sign-off    n/a       n/a       n/a     n/a       n/a  75,962  release_1.3.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

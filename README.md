@@ -23,11 +23,12 @@ new, empty folder (`runs/release_1.3.rst`; its stages and sign-off are in
 section 6 of `runs/awb_top_eleventh_pass.rst`, its figures in
 `runs/signoff.csv`). The figures below are that build's unless a row names
 another run; the run of each figure is in `runs/runs.rst`. The hand-off
-views and the figures of `doc/integration.rst` are still release 1.0's
-(a45fb8d, `runs/release_1.0.rst`). The files of this commit differ from
-cfcb7e5 in documents and in one switch that is off by default
-(`AWB_CAPTURE_DELAY=0`, the capture delay of trial i, judged at the round
-only); with the defaults, `make signoff` here builds release 1.3's layout.
+views and the figures of `doc/integration.rst` are release 1.3's (`make
+handoff` in its build, `runs/handoff_views.rst`, section 8). The files of
+this commit differ from cfcb7e5 in documents, in the TAP list's netlist
+hash and in one switch that is off by default (`AWB_CAPTURE_DELAY=0`, the
+capture delay of trial i, judged at the round only); with the defaults,
+`make signoff` here builds release 1.3's layout.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
@@ -42,13 +43,16 @@ only); with the defaults, `make signoff` here builds release 1.3's layout.
   level passes.
 - Flat timing failed: setup -71.7 ps at SS, and hold -36.9 ps at SS and
   -15.3 ps at FF from `scan_in` ports into cfg_clk registers in func and
-  mbist, which the top's sign-off reads as met (cause not read). The
-  chain lists came out unchanged and the partition's scan shift
-  simulation passed; the later steps (the top's scan shift, reset, TAP
-  and MBIST simulations, level checks, scan isolation proof) were still
-  running when this commit was made, so their last complete results are
-  release 1.2's (`runs/release_1.2.rst`) and, for the level checks, trial
-  h2's on the same layout (`runs/awb_top_eleventh_pass.rst`, section 3).
+  mbist, which the top's sign-off reads as met: flat timing takes the
+  port budgets' reference pin from the mean over the partitions'
+  registers as well, about 52 ps earlier than the top's
+  (`runs/awb_top_twelfth_pass.rst`, section 3). The chain lists came out
+  unchanged; the scan shift, reset, TAP and MBIST simulations and the
+  scan isolation proof passed at both levels; the level checks failed
+  only on the AXI4-Lite spread (40.3 ps at SS against 27 ps). The release
+  run was stopped during the MBIST simulation at the end of its session,
+  and its last four steps ran afterwards on the same build
+  (`runs/release_1.3.rst`, section 2).
 
 The eleventh pass (`runs/awb_top_eleventh_pass.rst`) found why trial h's
 sign-off read setup 76 ps worse than its round: the hold repairs' setup
@@ -78,13 +82,13 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | Clock-pin slew at TT, top | <= 60 ps | met | release 1.3, `signoff run signoff/awb_top.toml --record` |
 | Pin slew and capacitance, top | <= 320 ps, Liberty limits | 10 pins over 320 ps at SS, 4 at TT, 4 at FF (worst 352.6 ps, `wire14183/A`); none over a capacitance limit (open) | release 1.3, `signoff run signoff/awb_top.toml --record` |
 | Tap distance, top | <= 30 um | met | release 1.3, `signoff run signoff/awb_top.toml --record` |
-| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 40.3 ps at SS (open); gain0 to gain3 1.7 to 6.3 ps, MBIST 17.7 ps pass | trial h2 (release 1.3's layout), `scripts/check_level.tcl` |
+| Port-register spreads, top | 27 ps (gain, AXI4-Lite, MBIST) | AXI4-Lite 40.3 ps at SS (open); gain0 to gain3 1.7 to 6.3 ps, MBIST 17.7 ps pass | release 1.3, `make level-checks` |
 | Power at the workload, top | estimate | 85.98 mW at TT | release 1.3, `signoff run signoff/awb_top.toml --record` |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
 | Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
-| SLVT share | <= 25% | 11.0% top, 14.5% partition, 12.7% block | `scripts/check_level.tcl` on trial h2 (release 1.3's layout) |
+| SLVT share | <= 25% | 11.0% top, 14.5% partition, 12.7% block | release 1.3, `make level-checks` |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` |
 | Die | rectangle near 1.6:1, 75,962 um2 | 348.624 x 217.890 um, 75,962 um2 (1.600:1) | `make floorplan-top` |
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
@@ -92,10 +96,10 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at ae7ba3f |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
-| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.2 |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.2 |
-| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.2 |
-| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.2 |
+| Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.3 |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.3 |
+| TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.3 |
+| MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.3 |
 
 What is closed: specification and reference models, RTL (frozen at
 ae7ba3f), both testbenches with their mutant and coverage bars, constraints
