@@ -57,13 +57,34 @@ export AWB_TREE_BALANCE
 # port registers (flow/awb_top/port_balance.tcl): 1 on, 0 off.
 AWB_BALANCE_CFG ?= 1
 export AWB_BALANCE_CFG
-# Clock delay at the capture registers of crossing paths that still fail
-# setup at SS in the last-violation round (flow/awb_top/capture_delay.tcl):
-# 1 on, 0 off. Off by default: trial i of the eleventh-pass record (section
-# 7) judged it on release 1.3's route at the round only, and no sign-off
-# has read it. With 0 the round is release 1.3's.
-AWB_CAPTURE_DELAY ?= 0
+# Clock delay at the capture registers of paths that still fail setup at
+# SS in the last-violation round (flow/awb_top/capture_delay.tcl): 1 on,
+# 0 off. On since trial k of the twelfth pass (record section 7), whose
+# sign-off read setup at SS -71.7 to -45.4 ps on release 1.3's route.
+AWB_CAPTURE_DELAY ?= 1
 export AWB_CAPTURE_DELAY
+# Slew target of the round's driver sizing on the extracted parasitics at SS
+# (flow/awb_top/slew_size.tcl), in ps under Liberty's 320 ps; 0 leaves the
+# step out.
+AWB_SLEW_TARGET ?= 300
+export AWB_SLEW_TARGET
+# Extra hold lead of the scan inputs in the round's func sessions
+# (flow/awb_top/eco.tcl), in ps, for the flat run's earlier port reference;
+# 0 leaves it out.
+AWB_SCAN_IN_HOLD_EXTRA ?= 55
+export AWB_SCAN_IN_HOLD_EXTRA
+# Target spread of the AXI4-Lite port registers' late clock arrivals at SS
+# in the round (flow/awb_top/axil_balance.tcl), in ps under the level
+# check's 27 ps; 0 leaves the step out.
+AWB_AXIL_SPREAD ?= 0
+export AWB_AXIL_SPREAD
+# Stage delay at SS (ps) over which the round's func session at SS puts a
+# repeater on the stages of failing setup paths (flow/awb_top/slew_size.tcl,
+# setup_repeaters); 0 leaves the step out. Off by default: on trial m of the
+# twelfth pass (record section 8, 60 ps) the worst setup at SS improved
+# from -45.4 to -38.5 ps but the failing endpoints went from 6 to 20.
+AWB_SETUP_REPEATER_STAGE ?= 0
+export AWB_SETUP_REPEATER_STAGE
 
 .DEFAULT_GOAL := all
 
@@ -277,7 +298,7 @@ ECO_SESSIONS := func:core func:edge:slow func:edge:fast shift:core shift:edge:sl
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl,$(ECO_SESSIONS) capture $(AWB_CAPTURE_DELAY)))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl,$(ECO_SESSIONS) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE)))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \

@@ -533,3 +533,58 @@ than its round had read, and where the gain port registers drift late
 |     | capture on the late gain       | default; record section 7).          | groups are AXI4-Lite port          |
 |     | branch.                        |                                      | registers. Open.                   |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+11 Twelfth pass
+===============
+
+The twelfth pass read the flat hold at the scan inputs and changed the
+last-violation round (Aoraki-AWB run record of the twelfth pass).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 38  | Flat timing takes the port     | The round's func sessions time the   | Trial k: flat hold -36.9 to +13.1  |
+|     | budgets' reference pin from    | scan inputs 55 ps earlier for hold   | ps at SS and -15.3 to +1.3 ps at   |
+|     | the mean over the partitions'  | (AWB_SCAN_IN_HOLD_EXTRA, eco.tcl),   | FF, met (record section 7). Closed |
+|     | registers too, 52.1 ps before  | so that the hold repair puts the     | on the trial; not yet in a         |
+|     | the top's at SS, so it read    | delay on the chain heads             | release.                           |
+|     | hold -36.9 ps from scan_in[2]  | (twelfth-pass record, section 3).    |                                    |
+|     | to a chain head's SI pin that  |                                      |                                    |
+|     | the top's sign-off read as     |                                      |                                    |
+|     | met.                           |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 39  | Capture delay of trial i: it   | Port registers left alone; the       | Trial k: setup at SS -71.7 to      |
+|     | delayed two AXI4-Lite port     | bounds (D-pin hold, launch setup)    | -45.4 ps, 42 to 6 endpoints, hold  |
+|     | registers, checked its bounds  | read after each cell and a breaking  | met (+9.3 ps); on by default.      |
+|     | before each cell and not       | cell taken out; paths within a clock | Open: the three AXI4-Lite rdata    |
+|     | after, and took crossings      | taken too (capture_delay.tcl; record | registers it leaves alone.         |
+|     | only, while release 1.3's next | section 4). With SI pins in the      |                                    |
+|     | paths lose to skew inside      | bound trial j2 stopped gain_count at |                                    |
+|     | core_clk.                      | -28.1 ps, so SI hold is left to the  |                                    |
+|     |                                | repair.                              |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 40  | Ten pins over 320 ps at SS sat | Driver sizing to 300 ps on the       | Trial k: 10 / 4 / 4 pins to 1 / 0  |
+|     | on nets whose single repeaters | extracted parasitics, then a BUFx12f | / 0 at SS / TT / FF (wire14718/A,  |
+|     | the repair after global        | halfway on each single-load net      | 330.7 ps at SS, not read by the    |
+|     | routing sized on global-route  | still over, placed on the L-paths or | round). Open.                      |
+|     | parasitics; sizing on the      | guides clear of the blocks           |                                    |
+|     | routed database was never      | (slew_size.tcl; record sections 4    |                                    |
+|     | tried, and buffering there     | and 5).                              |                                    |
+|     | stops the resizer.             |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 41  | The paths from                 | Repeaters halfway on the stages over | Trial m: worst setup -45.4 to      |
+|     | u_search.tbl_ack into the      | 60 ps of failing paths at SS         | -38.5 ps, but 6 to 20 endpoints    |
+|     | AXI4-Lite rdata registers      | (setup_repeaters,                    | and TNS -0.08 to -0.11 ns (record  |
+|     | cross the die through single   | AWB_SETUP_REPEATER_STAGE; record     | section 8). Open.                  |
+|     | repeaters of 63 to 93 ps; the  | section 4), off by default.          |                                    |
+|     | capture registers are port     |                                      |                                    |
+|     | registers, and sizing cannot   |                                      |                                    |
+|     | shorten a wire.                |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 42  | The AXI4-Lite spread (40.3 ps) | AXI4-Lite balance in the round       | Trial j2: 37.8 to 37.0 ps at the   |
+|     | comes from the routed clock    | (axil_balance.tcl), off by default.  | round without the new nets' wires, |
+|     | nets; a chain of clock buffers |                                      | 6 of 13 groups left alone. Open.   |
+|     | cannot trim it, since the      |                                      |                                    |
+|     | smallest chain adds 25 to 28   |                                      |                                    |
+|     | ps.                            |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+

@@ -127,6 +127,12 @@ sign-off, rel. 1.3      awb_top    cfcb7e5  sign-off    -71.7     -890      +3.6
 flat timing, rel. 1.3   both       cfcb7e5  sign-off    -71.7     -890      -36.9   n/a       n/a  75,962  release_1.3.rst
 round, trial i          awb_top    (work)   round       -31.4     n/a       +10.1   31        n/a  75,962  awb_top_eleventh_pass.rst
 level checks, rel. 1.3  both       cfcb7e5  sign-off    n/a       n/a       n/a     n/a       n/a  75,962  release_1.3.rst
+round, trial j2         awb_top    (work)   round       -28.1     n/a       +10.1   31        n/a  75,962  awb_top_twelfth_pass.rst
+round, trial k          awb_top    (work)   round       -37.7     n/a       +10.1   31        n/a  75,962  awb_top_twelfth_pass.rst
+sign-off, trial k       awb_top    (work)   sign-off    -45.4     -80       +9.3    31        0    75,962  awb_top_twelfth_pass.rst
+flat timing, trial k    both       (work)   sign-off    -45.4     -80       +1.3    n/a       n/a  75,962  awb_top_twelfth_pass.rst
+round, trial m          awb_top    (work)   round       +0.1      n/a       +10.1   31        n/a  75,962  awb_top_twelfth_pass.rst
+sign-off, trial m       awb_top    (work)   sign-off    -38.5     -112      met     31        0    75,962  awb_top_twelfth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -138,6 +138,26 @@ if { $scope eq "edge" && $mode eq "shift" } {
   utl::info FLW 934 "eco: shift $label, case analysis on scan_en and test_mode lifted for the ports' hold, their own hold cut"
 }
 
+# Partition-chain scan inputs in the functional modes. Flat timing takes
+# the port budgets' reference pin from the mean clock arrival of every
+# register of the flat netlist, the partitions' own included, which sits
+# earlier than the top's mean: on release 1.3 the flat run at SS timed the
+# scan inputs from u_search.pipe_v_offset[9]/CLK at 563.1 ps and found hold
+# -36.9 ps from scan_in[2] to the SI pin of u_axil_regs.cfg_smooth[1] where
+# the top's sign-off read hold met. The func edge sessions therefore let
+# the scan inputs arrive AWB_SCAN_IN_HOLD_EXTRA ps earlier for hold, so
+# that the repair puts the delay on the chain heads that both readings
+# need. Their setup is cut outside shift, and shift times them at 100 MHz.
+if { $scope eq "edge" && $mode eq "func" && $::env(AWB_SCAN_IN_HOLD_EXTRA) > 0 } {
+  set scan_inputs [get_ports -quiet scan_in*]
+  if { [llength $scan_inputs] == 0 } {
+    utl::error FLW 1015 "eco: no scan_in port found"
+  }
+  set_input_delay -add_delay -min [expr { -1.0 * $::env(AWB_SCAN_IN_HOLD_EXTRA) }] \
+    {*}[at_mean_arrival core_clk] $scan_inputs
+  utl::info FLW 1015 "eco: $mode $label, [llength $scan_inputs] scan inputs timed for hold $::env(AWB_SCAN_IN_HOLD_EXTRA) ps earlier"
+}
+
 proc slack_line { label } {
   set line "eco: $::mode $::scope $label"
   foreach corner $::corners {
@@ -150,7 +170,24 @@ utl::info FLW 995 [slack_line before]
 
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
-set repair_setup [expr { $scope eq "core" && $mode eq "func" && $setup_before < 0 }]
+# Setup is repaired in the func core session and again in the func session
+# at SS alone, which times the crossings and the ports as sign-off does:
+# with both corners loaded the port budgets' reference mixes the corners,
+# and the core session of trial i read -184.5 ps where the SS session read
+# -71.7 ps, and left u_gain_calc.done to gain_data[132] at -31.5 ps at
+# sign-off (release 1.3). The SS session's hold repair follows its setup
+# repair, and the FF session's follows both under the setup guard.
+set repair_setup [expr { $mode eq "func" && $setup_before < 0
+                         && ($scope eq "core" || $corners eq "slow") }]
+# The func session at SS alone sizes the drivers of pins over the slew
+# target on the extracted parasitics (slew_size.tcl, AWB_SLEW_TARGET).
+set slew_fix 0
+if { $scope eq "edge" && $mode eq "func" && $corners eq "slow" && $::env(AWB_SLEW_TARGET) > 0 } {
+  source $::env(AWB_FLOW_DIR)/slew_size.tcl
+  set_max_transition $::env(AWB_SLEW_TARGET) [current_design]
+  set slew_fix [expr { [dict size [slew_size_violators]] > 0 }]
+  set_max_transition 1e6 [current_design]
+}
 set guard_file [file join $::env(RESULTS_DIR) 5_4_eco_${mode}_guard.txt]
 set block [ord::get_db_block]
 
@@ -199,7 +236,11 @@ if { $scope eq "edge" && $mode eq "shift" } {
 # registers of failing crossings (capture_delay.tcl, AWB_CAPTURE_DELAY).
 set capture [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
                     && $::env(AWB_CAPTURE_DELAY) && $setup_before < 0 }]
-if { $hold_before >= 0 && !$repair_setup && !$capture } {
+# The same session trims the AXI4-Lite port registers' clock arrivals to
+# a spread (axil_balance.tcl, AWB_AXIL_SPREAD).
+set axil [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
+                 && $::env(AWB_AXIL_SPREAD) > 0 }]
+if { $hold_before >= 0 && !$repair_setup && !$capture && !$slew_fix && !$axil } {
   utl::info FLW 996 "eco: $mode $label has no violation, database left as it is"
   exit
 }
@@ -281,14 +322,30 @@ global_route -start_incremental
 # Capture delay after the incremental global route has started, so that
 # the new clock nets get guides; its cells count as new for legalization
 # and routing.
+set captured 0
 if { $capture } {
   source $::env(AWB_FLOW_DIR)/capture_delay.tcl
   set captured [capture_delay 15.0 25.0 $::env(HOLD_SLACK_MARGIN)]
   utl::info FLW 1010 "eco: $mode $label, $captured capture-delay cells inserted"
-  if { $captured == 0 && [sta::worst_slack -min] >= 0 } {
-    utl::info FLW 996 "eco: $mode $label has no hold violation and no capture delay, database left as it is"
-    exit
-  }
+}
+# The AXI4-Lite registers' hold at SS may fall to -15 ps here: delaying a
+# register's clock adds the same time to the setup slack of the paths
+# into it, and this session's hold repair then mends their hold to the
+# margin. On a probe of trial i's round with the hold margin as the bound,
+# five of 29 groups were left early, one at 10.8 ps of hold.
+if { $axil } {
+  source $::env(AWB_FLOW_DIR)/axil_balance.tcl
+  set balanced [axil_balance $::env(AWB_AXIL_SPREAD) 25.0 -15.0]
+  utl::info FLW 1017 "eco: $mode $label, $balanced AXI4-Lite balance cells inserted"
+  incr captured $balanced
+}
+if { ($capture || $axil) && $captured == 0 && !$repair_setup && !$slew_fix && [sta::worst_slack -min] >= 0 } {
+  utl::info FLW 996 "eco: $mode $label has no violation and no clock delay to add, database left as it is"
+  exit
+}
+if { $slew_fix } {
+  set sized [slew_size $::env(AWB_SLEW_TARGET) $::env(DONT_USE_CELLS)]
+  utl::info FLW 1012 "eco: $mode $label, $sized drivers sized for slew"
 }
 # Buffer removal and buffering are left out. Buffer removal crashed the
 # resizer on a routed database (signal 11 in UnbufferMove), and buffering
@@ -300,6 +357,17 @@ if { $capture } {
 # pass), since the gain ports' nets stay held (gain_branch.tcl).
 if { $repair_setup } {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_pin_swap -verbose
+}
+# The func session at SS then cuts the slow stages of the paths still
+# failing with repeaters (slew_size.tcl, setup_repeaters,
+# AWB_SETUP_REPEATER_STAGE).
+if { $repair_setup && $scope eq "edge" && $::env(AWB_SETUP_REPEATER_STAGE) > 0
+     && [sta::worst_slack -max] < 0 } {
+  if { [info commands setup_repeaters] eq "" } {
+    source $::env(AWB_FLOW_DIR)/slew_size.tcl
+  }
+  set repeated [setup_repeaters $::env(AWB_SETUP_REPEATER_STAGE)]
+  utl::info FLW 1018 "eco: $mode $label, $repeated repeaters on failing setup paths"
 }
 # The guard holds nets for the hold repair alone, after the setup repair,
 # which must be free to size the cells on them.

@@ -26,9 +26,9 @@ another run; the run of each figure is in `runs/runs.rst`. The hand-off
 views and the figures of `doc/integration.rst` are release 1.3's (`make
 handoff` in its build, `runs/handoff_views.rst`, section 8). The files of
 this commit differ from cfcb7e5 in documents, in the TAP list's netlist
-hash and in one switch that is off by default (`AWB_CAPTURE_DELAY=0`, the
-capture delay of trial i, judged at the round only); with the defaults,
-`make signoff` here builds release 1.3's layout.
+hash and in the last-violation round (twelfth pass, below): with the
+defaults, `make signoff` here builds release 1.3's layout up to the route
+and trial k's round, which no release has run yet.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
@@ -113,6 +113,25 @@ warnings, the gain port-register spreads, the TAP and MBIST netlist
 simulations, the chain and TAP instruction lists in `handoff/`, `make
 handoff` for the views, and `make signoff` runs from a clean checkout
 (releases 1.0 to 1.3).
+
+The twelfth pass (`runs/awb_top_twelfth_pass.rst`) found that flat
+timing reads the port budgets from a reference 52.1 ps earlier than the
+top's (the mean includes the partitions' registers), and changed the
+round's func session at SS: clock delay at the capture registers of
+failing paths within and across clocks, with its bounds read after each
+cell and port registers left alone (now on by default); setup repair at
+SS alone; driver sizing and halfway repeaters for pins over 300 ps of
+slew; the scan inputs timed 55 ps earlier for hold; repeaters on the slow
+stages of failing setup paths (off by default). Trial k (release 1.3's
+route, the new round with the defaults; own build, not a release) signed off with
+setup at SS -71.7 to -45.4 ps (42 to 6 endpoints), hold met (+9.3 ps),
+1 pin over the slew limit at SS and none at TT and FF (from 10 / 4 / 4),
+flat hold met (from -36.9 ps), IR 1.26%, and the port-register skew
+unchanged (52.3 / 56.5 / 57.3 ps). Trial m added the repeaters on
+failing setup paths: worst setup -38.5 ps, but 20 endpoints (record
+section 8), so that step stays off. The AXI4-Lite spread read 38.1 ps on
+trial k. Setup at SS, the slew pin, the port-register skew and the
+AXI4-Lite spread stay open.
 
 What is open stands in `signoff/pending` with release 1.3's figures, its
 causes and its attempts, and in sections 4 to 7 and 9 of the
