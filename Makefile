@@ -85,6 +85,17 @@ export AWB_AXIL_SPREAD
 # from -45.4 to -38.5 ps but the failing endpoints went from 6 to 20.
 AWB_SETUP_REPEATER_STAGE ?= 0
 export AWB_SETUP_REPEATER_STAGE
+# Clock drivers of late port registers sized up in the round's func session
+# at SS (flow/awb_top/port_advance.tcl): core_clk's port registers to 12 ps
+# inside sign-off's 44.4 ps from the mean, the AXI4-Lite ones to a spread
+# 4 ps inside the level check's 27 ps; 1 on, 0 off.
+AWB_PORT_ADVANCE ?= 0
+export AWB_PORT_ADVANCE
+# Repeater chains on near-failing setup paths that wander far from the
+# straight line between their ends, rebuilt on it in the round's func
+# session at SS (flow/awb_top/detour.tcl): 1 on, 0 off.
+AWB_DETOUR ?= 0
+export AWB_DETOUR
 
 .DEFAULT_GOAL := all
 
@@ -298,7 +309,7 @@ ECO_SESSIONS := func:core func:edge:slow func:edge:fast shift:core shift:edge:sl
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl,$(ECO_SESSIONS) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE)))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl flow/awb_top/port_advance.tcl flow/awb_top/detour.tcl,$(ECO_SESSIONS) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE) advance $(AWB_PORT_ADVANCE) detour $(AWB_DETOUR)))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \

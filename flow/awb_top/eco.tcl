@@ -240,7 +240,14 @@ set capture [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
 # a spread (axil_balance.tcl, AWB_AXIL_SPREAD).
 set axil [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
                  && $::env(AWB_AXIL_SPREAD) > 0 }]
-if { $hold_before >= 0 && !$repair_setup && !$capture && !$slew_fix && !$axil } {
+# The same session sizes up the clock drivers of late port registers
+# (port_advance.tcl, AWB_PORT_ADVANCE) and rebuilds wandering repeater
+# chains on near-failing paths (detour.tcl, AWB_DETOUR).
+set advance [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
+                    && $::env(AWB_PORT_ADVANCE) }]
+set detour [expr { $scope eq "edge" && $mode eq "func" && $corners eq "slow"
+                   && $::env(AWB_DETOUR) }]
+if { $hold_before >= 0 && !$repair_setup && !$capture && !$slew_fix && !$axil && !$advance && !$detour } {
   utl::info FLW 996 "eco: $mode $label has no violation, database left as it is"
   exit
 }
@@ -339,7 +346,29 @@ if { $axil } {
   utl::info FLW 1017 "eco: $mode $label, $balanced AXI4-Lite balance cells inserted"
   incr captured $balanced
 }
-if { ($capture || $axil) && $captured == 0 && !$repair_setup && !$slew_fix && [sta::worst_slack -min] >= 0 } {
+# Port registers' clock drivers: core_clk's within 12 ps inside sign-off's
+# bar (5% of the period from the mean), since trial k read 4.2 and 5.0 ps
+# more at TT and FF than at SS and the routed clock nets add to the
+# estimate; the AXI4-Lite spread 4 ps inside the level check's 27 ps.
+set ::detour_touched {}
+if { $advance } {
+  source $::env(AWB_FLOW_DIR)/port_advance.tcl
+  set bar [expr { 0.05 * [get_property [get_clocks core_clk] period] }]
+  set advanced [port_advance core_clk {pix* gain* bist_* cfg_phase} mean [expr { $bar - 12.0 }] $::env(DONT_USE_CELLS)]
+  incr advanced [port_advance cfg_clk {s_axil_*} spread 23.0 $::env(DONT_USE_CELLS)]
+  utl::info FLW 1022 "eco: $mode $label, $advanced port-register clock drivers resized"
+  incr captured $advanced
+}
+# Wandering chains on paths under 20 ps of setup slack at SS: rebuilt where
+# their length through the buffers is over 1.5 times and 60 um more than
+# the straight distance, with stages of at most 80 um.
+if { $detour } {
+  source $::env(AWB_FLOW_DIR)/detour.tcl
+  set rebuilt [detour_rebuffer 20.0 1.5 60.0 80.0]
+  utl::info FLW 1020 "eco: $mode $label, $rebuilt buffers taken out or put in on wandering chains"
+  incr captured $rebuilt
+}
+if { ($capture || $axil || $advance || $detour) && $captured == 0 && !$repair_setup && !$slew_fix && [sta::worst_slack -min] >= 0 } {
   utl::info FLW 996 "eco: $mode $label has no violation and no clock delay to add, database left as it is"
   exit
 }
@@ -447,6 +476,14 @@ foreach inst $changed {
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
+  }
+}
+# Nets whose pins a chain rebuild changed without a new or resized cell on
+# them (detour.tcl)
+foreach name $::detour_touched {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
