@@ -65,8 +65,10 @@ AWB_CAPTURE_DELAY ?= 1
 export AWB_CAPTURE_DELAY
 # Slew target of the round's driver sizing on the extracted parasitics at SS
 # (flow/awb_top/slew_size.tcl), in ps under Liberty's 320 ps; 0 leaves the
-# step out.
-AWB_SLEW_TARGET ?= 300
+# step out. 280 since trial n of the thirteenth pass (record section 5),
+# whose sign-off read 333.9 ps at wire13758/A where its round, at 300,
+# had read 299.7 ps on the net's driver.
+AWB_SLEW_TARGET ?= 280
 export AWB_SLEW_TARGET
 # Extra hold lead of the scan inputs in the round's func sessions
 # (flow/awb_top/eco.tcl), in ps, for the flat run's earlier port reference;
@@ -88,13 +90,16 @@ export AWB_SETUP_REPEATER_STAGE
 # Clock drivers of late port registers sized up in the round's func session
 # at SS (flow/awb_top/port_advance.tcl): core_clk's port registers to 12 ps
 # inside sign-off's 44.4 ps from the mean, the AXI4-Lite ones to a spread
-# 4 ps inside the level check's 27 ps; 1 on, 0 off.
-AWB_PORT_ADVANCE ?= 0
+# 4 ps inside the level check's 27 ps; 1 on, 0 off. On since trial n of the
+# thirteenth pass (record section 5).
+AWB_PORT_ADVANCE ?= 1
 export AWB_PORT_ADVANCE
 # Repeater chains on near-failing setup paths that wander far from the
 # straight line between their ends, rebuilt on it in the round's func
-# session at SS (flow/awb_top/detour.tcl): 1 on, 0 off.
-AWB_DETOUR ?= 0
+# session at SS (flow/awb_top/detour.tcl): 1 on, 0 off. On since trial n
+# of the thirteenth pass (record section 5), whose sign-off read setup at
+# SS -45.4 to -10.1 ps on release 1.3's route.
+AWB_DETOUR ?= 1
 export AWB_DETOUR
 
 .DEFAULT_GOAL := all
