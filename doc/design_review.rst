@@ -588,3 +588,40 @@ last-violation round (Aoraki-AWB run record of the twelfth pass).
 |     | smallest chain adds 25 to 28   |                                      |                                    |
 |     | ps.                            |                                      |                                    |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
+
+12 Thirteenth pass
+==================
+
+The thirteenth pass read the paths and clock arrivals left by trial k of
+the twelfth pass and added two steps to the last-violation round
+(Aoraki-AWB run record of the thirteenth pass).
+
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| No. | Finding                        | Fix                                  | Judged by                          |
++=====+================================+======================================+====================================+
+| 43  | The worst path left            | Chains whose length through their    | Trial n: setup at SS -45.4 to      |
+|     | (``tbl_ack`` to                | buffers is over 1.5 times, and 60 um | -10.1 ps, 6 to 3 endpoints (record |
+|     | ``s_axil_rdata[4]``) and four  | more than, the head-to-load distance | section 5); on by default. Open:   |
+|     | more chains on near-failing    | are rebuilt on the straight line,    | the 157 um stage of                |
+|     | paths wander north and south   | stages of at most 80 um (detour.tcl, | ``wire18241`` (row 45).            |
+|     | through the channels: 801.7 um | AWB_DETOUR; record sections 2 and    |                                    |
+|     | through eleven buffers against | 4).                                  |                                    |
+|     | 294.1 um straight.             |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 44  | The gain1 port registers' two  | The clock buffers above late port    | Trial n: core_clk skew at SS met;  |
+|     | last clock stages take 19.4 ps | registers sized up in the round      | TT / FF 56.5 / 57.3 to 48.5 / 54.6 |
+|     | more than gain2's at SS; the   | (port_advance.tcl,                   | ps (record section 5). Open: at FF |
+|     | AXI4-Lite spread comes from a  | AWB_PORT_ADVANCE; record sections 3  | the east trunk's wires             |
+|     | few late leaves.               | and 4).                              | (``wire15191``, 77.1 ps) do not    |
+|     |                                |                                      | shrink with the corner, and sizing |
+|     |                                |                                      | at SS gains little there; the fix  |
+|     |                                |                                      | belongs in the tree stage.         |
++-----+--------------------------------+--------------------------------------+------------------------------------+
+| 45  | Sign-off reads slew 34 ps over | The round's slew target 300 to 280   | Trial o (record section 6).        |
+|     | the round's extraction on long | ps (AWB_SLEW_TARGET), so that the    |                                    |
+|     | nets: wire13758/A 333.9 ps at  | net of ``wire18241`` is sized or cut |                                    |
+|     | SS against 299.7 ps in trial   | by a repeater.                       |                                    |
+|     | n's round; the same 157 um     |                                      |                                    |
+|     | stage carries the worst setup  |                                      |                                    |
+|     | path left (-10.1 ps).          |                                      |                                    |
++-----+--------------------------------+--------------------------------------+------------------------------------+

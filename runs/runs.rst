@@ -133,6 +133,11 @@ sign-off, trial k       awb_top    (work)   sign-off    -45.4     -80       +9.3
 flat timing, trial k    both       (work)   sign-off    -45.4     -80       +1.3    n/a       n/a  75,962  awb_top_twelfth_pass.rst
 round, trial m          awb_top    (work)   round       +0.1      n/a       +10.1   31        n/a  75,962  awb_top_twelfth_pass.rst
 sign-off, trial m       awb_top    (work)   sign-off    -38.5     -112      met     31        0    75,962  awb_top_twelfth_pass.rst
+round, trial n          awb_top    c0007b0  round       -0.2      n/a       +10.1   31        n/a  75,962  awb_top_thirteenth_pass.rst
+sign-off, trial n       awb_top    c0007b0  sign-off    -10.1     -11       +9.4    31        0    75,962  awb_top_thirteenth_pass.rst
+flat timing, trial n    both       c0007b0  sign-off    -10.1     -11       +1.3    n/a       n/a  75,962  awb_top_thirteenth_pass.rst
+level checks, trial n   both       c0007b0  sign-off    n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
+route, release 1.4      awb_top    f9f96e8  route       n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -26,9 +26,11 @@ another run; the run of each figure is in `runs/runs.rst`. The hand-off
 views and the figures of `doc/integration.rst` are release 1.3's (`make
 handoff` in its build, `runs/handoff_views.rst`, section 8). The files of
 this commit differ from cfcb7e5 in documents, in the TAP list's netlist
-hash and in the last-violation round (twelfth pass, below): with the
-defaults, `make signoff` here builds release 1.3's layout up to the route
-and trial k's round, which no release has run yet.
+hash and in the last-violation round (twelfth and thirteenth passes,
+below): with the defaults, `make signoff` here builds release 1.3's
+layout up to the route (release 1.4's route repeated it byte for byte)
+and then the round of e609ba9, which release 1.5 and trial o were
+running when this commit was made and which no run has signed off yet.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
@@ -132,6 +134,26 @@ failing setup paths: worst setup -38.5 ps, but 20 endpoints (record
 section 8), so that step stays off. The AXI4-Lite spread read 38.1 ps on
 trial k. Setup at SS, the slew pin, the port-register skew and the
 AXI4-Lite spread stay open.
+
+The thirteenth pass (`runs/awb_top_thirteenth_pass.rst`) found that the
+worst path left runs through a repeater chain that wanders north and
+south through the channels (801.7 um through eleven buffers against
+294.1 um straight), and that the gain1 port registers' last two clock
+stages are 19.4 ps slower than gain2's. Two new steps of the round's
+func session at SS rebuild such chains on the straight line
+(`flow/awb_top/detour.tcl`) and size up the clock buffers above late port
+registers (`flow/awb_top/port_advance.tcl`). Trial n (release 1.3's
+route, both steps on; own build, not a release) signed off with setup at
+SS -10.1 ps (3 endpoints, from -45.4 ps and 6 on trial k), the core_clk
+port skew met at SS (35.9 ps) but 48.5 / 54.6 ps at TT / FF, one pin over
+the slew limit (wire13758/A, 333.9 ps at SS), hold, IR drop, routing,
+DRC and LVS passing, flat hold met, and every level check passed (the
+AXI4-Lite spread 20.7 ps). Both steps are on by default since e609ba9,
+which also lowers the round's slew target to 280 ps for the pin that
+sign-off reads 34 ps slower than the round; trial o and release 1.5 (a
+clean clone of e609ba9, started at 18:27 on 2026-12-29) judge that
+commit. Release 1.4 (f9f96e8) was stopped in its round when e609ba9
+changed it, and has no sign-off figures.
 
 What is open stands in `signoff/pending` with release 1.3's figures, its
 causes and its attempts, and in sections 4 to 7 and 9 of the
