@@ -79,7 +79,7 @@ proc detour_path_chains { path_end } {
     if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set db_net NULL
     if { $inst ne "NULL" && [detour_is_buffer $inst] && ![$inst isDoNotTouch] } {
       set db_net [[$inst findITerm Y] getNet]

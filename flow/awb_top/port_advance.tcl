@@ -108,13 +108,14 @@ proc port_advance_drivers { pin levels } {
     if { [llength $driver] != 1 } {
       break
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set sta_inst [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $sta_inst]
     if { $inst eq "NULL" || [$inst isDoNotTouch]
          || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]] } {
       break
     }
-    lappend found [$inst getName]
-    set pin [sta::find_pin [$inst getName]/A]
+    lappend found [get_full_name $sta_inst]
+    set pin [sta::find_pin [get_full_name $sta_inst]/A]
   }
   return $found
 }
@@ -164,7 +165,7 @@ proc port_advance { clock patterns mode target_ps dont_use } {
     set order [lsort -integer -index 0 -decreasing $order]
     set inst_name [lindex $order 0 2]
     dict set tried $inst_name 1
-    set db_inst [$block findInst $inst_name]
+    set db_inst [sta::sta_to_db_inst [sta::find_instance $inst_name]]
     set master [[$db_inst getMaster] getName]
     set best $master
     set best_worst $worst

@@ -147,7 +147,9 @@ proc slew_size { target_ps dont_use } {
     }
     utl::info FLW 1012 "slew_size: pass $pass, [dict size $drivers] drivers to size, $alone pins left alone"
     dict for { inst_name net } $drivers {
-      set db_inst [$block findInst $inst_name]
+      # The database escapes the brackets of a register's name, which the
+      # timer's full name leaves plain: the instance is found by the timer.
+      set db_inst [sta::sta_to_db_inst [sta::find_instance $inst_name]]
       set master [[$db_inst getMaster] getName]
       set before [slew_size_net_worst $net]
       set best $master
