@@ -617,10 +617,10 @@ the twelfth pass and added two steps to the last-violation round
 |     |                                |                                      | at SS gains little there; the fix  |
 |     |                                |                                      | belongs in the tree stage.         |
 +-----+--------------------------------+--------------------------------------+------------------------------------+
-| 45  | Sign-off reads slew 34 ps over | The round's slew target 300 to 280   | Trial o (record section 6).        |
+| 45  | Sign-off reads slew 34 ps over | The round's slew target 300 to 280   | Not judged yet: trial o's round    |
 |     | the round's extraction on long | ps (AWB_SLEW_TARGET), so that the    |                                    |
-|     | nets: wire13758/A 333.9 ps at  | net of ``wire18241`` is sized or cut |                                    |
-|     | SS against 299.7 ps in trial   | by a repeater.                       |                                    |
+|     | nets: wire13758/A 333.9 ps at  | net of ``wire18241`` is sized or cut | stopped on a name lookup, fixed in |
+|     | SS against 299.7 ps in trial   | by a repeater.                       | b211dc9 (record section 6).        |
 |     | n's round; the same 157 um     |                                      |                                    |
 |     | stage carries the worst setup  |                                      |                                    |
 |     | path left (-10.1 ps).          |                                      |                                    |

@@ -193,20 +193,33 @@ session on its final database with sign-off's FF parasitics:
 6. Trial o and release 1.5
 ==========================
 
-e609ba9 turns both steps on by default and lowers the round's slew target
+e609ba9 turned both steps on by default and lowered the round's slew target
 from 300 to 280 ps, so that the 157 um stage of ``wire18241`` is sized
 further or cut by a repeater (slew_size.tcl's repeater step takes the
 single-load nets still over the target).
 
 - Trial o: a copy of trial n's build without its sign-off folder, a clone
   of e609ba9, ``make eco-top`` with the defaults, six threads, started at
-  18:30 on 2026-12-29. Its round and sign-off had not ended when this
-  record was written; the next pass records them.
+  18:30 on 2026-12-29. Its func session at SS stopped at 19:05 in the slew
+  sizing with "invalid command name NULL" (eco.tcl, line 378): at the 280
+  ps target the first register became a driver to size
+  (``u_axil_regs.errors_copy[43]``), and the step looked its cell up in
+  the database by the timer's name, whose brackets the database stores
+  escaped. b211dc9 finds the driver cells of the slew sizing, the port
+  advance and the chain rebuild through the timer. A probe on trial n's
+  final database (sign-off's SS parasitics and constraints, one thread)
+  then ran the three steps at the new target: 46 pins over 280 ps in the
+  first pass, ``errors_copy[43]`` SDFHx1 to SDFHx2 (281.8 to 164.1 ps),
+  and a BUFx12f halfway on ``wire18241``'s net (96.6 and 98.2 um from its
+  ends), among 16 repeaters on single-load nets still over the target.
+  Trial o's round has to be run again on b211dc9.
 - Release 1.5: ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a
-  clean clone of e609ba9, ``build/`` linked to a new, empty folder,
-  started at 18:27 on 2026-12-29. Release 1.4's route (below) shows that
-  the route repeats release 1.3's, so trial o predicts release 1.5's
-  round.
+  clean clone of e609ba9, started at 18:27, was stopped at 20:34 in the
+  top's tree and global-route stages, since its round would have stopped
+  as trial o's did. Release 1.6, the same command from a clean clone of
+  b211dc9, started at 20:34; the session that started it ends before its
+  round. Release 1.4's route (section 7) shows that the route repeats
+  release 1.3's, so trial o on b211dc9 predicts release 1.6's round.
 
 7. Release 1.4
 ==============
@@ -235,8 +248,8 @@ there on the probe, since ``insert_buffer`` appends a number to the name.
 9. Next fixes
 =============
 
-- Trial o's round and sign-off; then release 1.5's round, sign-off and
-  remaining steps in its clone and build.
+- Trial o's round and sign-off on b211dc9; release 1.6's remaining
+  stages, sign-off and steps in its clone and build.
 - The core_clk port skew at TT and FF: the east trunk's wire
   (``wire15191``, ``clkbuf_4_8_0_clk_regs``'s input net) in the tree
   stage.

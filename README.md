@@ -29,8 +29,8 @@ this commit differ from cfcb7e5 in documents, in the TAP list's netlist
 hash and in the last-violation round (twelfth and thirteenth passes,
 below): with the defaults, `make signoff` here builds release 1.3's
 layout up to the route (release 1.4's route repeated it byte for byte)
-and then the round of e609ba9, which release 1.5 and trial o were
-running when this commit was made and which no run has signed off yet.
+and then the round of b211dc9, which no run has signed off yet (release
+1.6, a clean clone of b211dc9, was running when this commit was made).
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
   (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
@@ -150,10 +150,13 @@ the slew limit (wire13758/A, 333.9 ps at SS), hold, IR drop, routing,
 DRC and LVS passing, flat hold met, and every level check passed (the
 AXI4-Lite spread 20.7 ps). Both steps are on by default since e609ba9,
 which also lowers the round's slew target to 280 ps for the pin that
-sign-off reads 34 ps slower than the round; trial o and release 1.5 (a
-clean clone of e609ba9, started at 18:27 on 2026-12-29) judge that
-commit. Release 1.4 (f9f96e8) was stopped in its round when e609ba9
-changed it, and has no sign-off figures.
+sign-off reads 34 ps slower than the round. At that target the round's
+slew sizing stopped on trial o, at the first register among the drivers
+(a lookup by name that the brackets of register names defeat); b211dc9
+fixes it, and release 1.6 (a clean clone of b211dc9, started at 20:34 on
+2026-12-29) judges it. Releases 1.4 (f9f96e8) and 1.5 (e609ba9) were
+stopped before their sign-off when the round changed, and have no
+sign-off figures (record sections 6 and 7).
 
 What is open stands in `signoff/pending` with release 1.3's figures, its
 causes and its attempts, and in sections 4 to 7 and 9 of the
