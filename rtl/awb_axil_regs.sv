@@ -5,6 +5,7 @@
 module awb_axil_regs (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           port_rst_n,
 
   // AXI4-Lite slave
   input  logic [15:0]    s_axil_awaddr,
@@ -105,6 +106,7 @@ module awb_axil_regs (
   logic        write_ready;
   logic        write_pending;
   logic        write_wait;
+  logic        write_valid;
   logic [15:2] write_addr;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
@@ -112,12 +114,17 @@ module awb_axil_regs (
   logic        read_ready;
   logic        read_pending;
   logic        read_wait;
+  logic        read_valid;
   logic        read_after_write;
   logic [15:2] read_addr;
 
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready  = write_ready;
-  assign s_axil_arready = read_ready;
+  // Handshake ports fall with the raw reset, before the synchronized reset
+  // reaches these registers.
+  assign s_axil_awready = write_ready & port_rst_n;
+  assign s_axil_wready  = write_ready & port_rst_n;
+  assign s_axil_arready = read_ready & port_rst_n;
+  assign s_axil_bvalid  = write_valid & port_rst_n;
+  assign s_axil_rvalid  = read_valid & port_rst_n;
 
   logic write_accept;
   logic read_accept;
@@ -126,8 +133,8 @@ module awb_axil_regs (
 
   assign write_accept = write_ready & s_axil_awvalid & s_axil_wvalid;
   assign read_accept  = read_ready & s_axil_arvalid;
-  assign write_busy   = write_pending | write_wait | s_axil_bvalid;
-  assign read_busy    = read_pending | read_wait | s_axil_rvalid;
+  assign write_busy   = write_pending | write_wait | write_valid;
+  assign read_busy    = read_pending | read_wait | read_valid;
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -264,7 +271,7 @@ module awb_axil_regs (
       read_wait        <= 1'b0;
       read_after_write <= 1'b0;
       read_addr        <= '0;
-      s_axil_rvalid    <= 1'b0;
+      read_valid    <= 1'b0;
       s_axil_rresp     <= OKAY;
       s_axil_rdata     <= '0;
     end else begin
@@ -280,7 +287,7 @@ module awb_axil_regs (
 
       if (read_finish) begin
         read_pending  <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        read_valid <= 1'b1;
         s_axil_rresp  <= read_mapped ? OKAY : SLVERR;
         s_axil_rdata  <= read_mapped ? read_value : '0;
       end else if (read_issue) begin
@@ -288,11 +295,11 @@ module awb_axil_regs (
         read_wait    <= 1'b1;
       end else if (read_wait && table_done) begin
         read_wait     <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        read_valid <= 1'b1;
         s_axil_rresp  <= OKAY;
         s_axil_rdata  <= read_filter ? tbl_rdata[32*read_addr[3:2] +: 32] : tbl_rdata[32*read_addr[2] +: 32];
-      end else if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+      end else if (read_valid && s_axil_rready) begin
+        read_valid <= 1'b0;
       end
     end
   end
@@ -308,7 +315,7 @@ module awb_axil_regs (
       write_addr    <= '0;
       write_data    <= '0;
       write_strobe  <= '0;
-      s_axil_bvalid <= 1'b0;
+      write_valid <= 1'b0;
       s_axil_bresp  <= OKAY;
     end else begin
       write_ready <= ~write_ready & s_axil_awvalid & s_axil_wvalid & ~write_busy;
@@ -325,7 +332,7 @@ module awb_axil_regs (
         write_wait    <= 1'b1;
       end else if (write_step) begin
         write_pending <= 1'b0;
-        s_axil_bvalid <= 1'b1;
+        write_valid <= 1'b1;
         if (write_table) begin
           s_axil_bresp <= held ? OKAY : SLVERR;
         end else if (write_global) begin
@@ -337,10 +344,10 @@ module awb_axil_regs (
         end
       end else if (write_wait && table_done) begin
         write_wait    <= 1'b0;
-        s_axil_bvalid <= 1'b1;
+        write_valid <= 1'b1;
         s_axil_bresp  <= OKAY;
-      end else if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+      end else if (write_valid && s_axil_bready) begin
+        write_valid <= 1'b0;
       end
     end
   end

@@ -20,8 +20,6 @@ module awb_mbist_sync (
   output logic [37:0] status_fail
 );
 
-  logic done_synced;
-
   // --------------------------------------------------------------------------
   // Request to the core
   // --------------------------------------------------------------------------
@@ -52,6 +50,10 @@ module awb_mbist_sync (
   // --------------------------------------------------------------------------
   // Status to the TAP
   // --------------------------------------------------------------------------
+  logic        done_synced;
+  logic [1:0]  status_wait;
+  logic [37:0] status_sample;
+
   awb_sync #(
     .WIDTH (1)
   ) u_done_sync (
@@ -61,19 +63,27 @@ module awb_mbist_sync (
     .data_out (done_synced)
   );
 
-  // The fail bits cross without a synchronizer. They are taken once, on the
-  // first tck edge that sees done, because the controllers hold them steady
-  // from their own done onwards.
+  // The fail bits cross without a synchronizer. They are sampled on the first
+  // tck edge that sees done, and taken three edges later only if done is seen
+  // still high then, which proves that done was high after the sample. A core
+  // reset clears done and the fail bits together, so a sample that it may
+  // have cleared is dropped.
   always_ff @(posedge tck) begin
-    if (!tck_rst_n) begin
-      status_done <= 1'b0;
-      status_fail <= '0;
-    end else if (!done_synced) begin
-      status_done <= 1'b0;
-      status_fail <= '0;
+    if (!tck_rst_n || !done_synced) begin
+      status_wait   <= '0;
+      status_sample <= '0;
+      status_done   <= 1'b0;
+      status_fail   <= '0;
     end else if (!status_done) begin
-      status_done <= 1'b1;
-      status_fail <= unit_fail;
+      if (status_wait == 2'd0) begin
+        status_sample <= unit_fail;
+      end
+      if (status_wait == 2'd3) begin
+        status_done <= 1'b1;
+        status_fail <= status_sample;
+      end else begin
+        status_wait <= status_wait + 2'd1;
+      end
     end
   end
 

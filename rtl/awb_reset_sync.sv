@@ -1,5 +1,5 @@
 // ============================================================================
-// awb_reset_sync.sv : core reset, asynchronous assert, synchronous release
+// awb_reset_sync.sv : core reset synchronizer
 // ============================================================================
 
 module awb_reset_sync (
@@ -11,16 +11,12 @@ module awb_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Both stages clear asynchronously so that the reset reaches the core
-  // without a running clock. They stay off the scan chains.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assertion and release both pass the two stages, so every register behind
+  // sync_rst_n takes the reset on a clock edge, whole or not at all. Both
+  // stages stay off the scan chains.
+  always_ff @(posedge clk) begin
+    first_stage  <= rst_n;
+    second_stage <= first_stage;
   end
 
   assign sync_rst_n = second_stage;

@@ -122,7 +122,8 @@ module awb_search_ctrl (
   assign table_pending = tbl_req != table_seen;
   assign pipe_start    = state == IDLE && !table_pending && queued != 3'd0 && !cfg_hold && !bist_start;
   assign qualifies     = bin_sum != 26'd0 && bin_sum >= cfg_min_sum;
-  assign idle          = state == IDLE && !bist_start;
+  // A table access is no search, so the engine stays idle through it.
+  assign idle          = (state == IDLE || state == TABLE) && !bist_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -102,10 +102,12 @@ module awb_top (
   assign pix_tuser  = {pix3_tuser, pix2_tuser, pix1_tuser, pix0_tuser};
   assign pix_tlast  = {pix3_tlast, pix2_tlast, pix1_tlast, pix0_tlast};
 
-  assign pix0_tready = pix_tready[0];
-  assign pix1_tready = pix_tready[1];
-  assign pix2_tready = pix_tready[2];
-  assign pix3_tready = pix_tready[3];
+  // Ready and valid ports are gated with the raw reset, so that they fall
+  // with rst_n, before the synchronized reset reaches their registers.
+  assign pix0_tready = pix_tready[0] & rst_n;
+  assign pix1_tready = pix_tready[1] & rst_n;
+  assign pix2_tready = pix_tready[2] & rst_n;
+  assign pix3_tready = pix_tready[3] & rst_n;
 
   logic [4*12-1:0]  cfg_last_line;
   logic [4*12-1:0]  cfg_x_split;
@@ -362,10 +364,10 @@ module awb_top (
   assign gain1_data  = gain_data[1];
   assign gain2_data  = gain_data[2];
   assign gain3_data  = gain_data[3];
-  assign gain0_valid = gain_valid[0];
-  assign gain1_valid = gain_valid[1];
-  assign gain2_valid = gain_valid[2];
-  assign gain3_valid = gain_valid[3];
+  assign gain0_valid = gain_valid[0] & rst_n;
+  assign gain1_valid = gain_valid[1] & rst_n;
+  assign gain2_valid = gain_valid[2] & rst_n;
+  assign gain3_valid = gain_valid[3] & rst_n;
 
   // --------------------------------------------------------------------------
   // AXI4-Lite registers
@@ -377,6 +379,7 @@ module awb_top (
   awb_axil_regs u_axil_regs (
     .clk            (cfg_clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

@@ -105,7 +105,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "core reset, asserted asynchronously and released through awb_reset_sync"
+reason = "core reset, asserted and released through the two stages of awb_reset_sync, so that every register takes it on a clock edge; outside that chain rst_n only gates the ready and valid ports, which are outputs and hold no state"
 
 [[crossing]]
 scheme = "other"
@@ -126,7 +126,7 @@ reason   = "MBIST done into the TAP through awb_sync, cleared from the TAP state
 [[crossing]]
 scheme = "qualified"
 from   = ["u_stats*.bist_fail", "u_search.u_mbist*.fail"]
-reason = "fail bits are steady from done onwards and are sampled once the synchronized done is seen"
+reason = "fail bits are steady from done until the core reset clears done and them together; they are sampled once the synchronized done is seen and taken only if done is seen again three tck edges later"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -2,9 +2,19 @@
 # ports_reset.sdc : asynchronous resets
 # ============================================================================
 
-# rst_n is asserted asynchronously and released through awb_reset_sync, so it
-# has no input delay. Its path to the synchronizer is bounded to one core period.
+# rst_n is asserted and released through the two stages of awb_reset_sync,
+# so it has no input delay. Its path to the synchronizer is bounded to one
+# core period.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+
+# rst_n also gates the ready and valid ports, which must fall within 400 ps
+# of it. The bound includes each port's output delay (ports_pixel.sdc,
+# ports_axil.sdc), so the receiver's own budget is kept as well.
+set reset_to_port 400
+set_max_delay [expr {$reset_to_port + 360}] -ignore_clock_latency \
+  -from [get_ports rst_n] -to [get_ports {pix*_tready gain*_valid}]
+set_max_delay [expr {$reset_to_port + 890}] -ignore_clock_latency \
+  -from [get_ports rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
 
 # trst_n clears the TAP asynchronously and has no input delay either. Its
 # paths are bounded like the other TAP inputs, to 40% of the TCK period.
