@@ -77,7 +77,11 @@ each an unsigned 12-bit value. A beat is accepted on a rising edge of
 ``pixN_tready`` comes straight from a register. It is low while the core is
 in reset, for 128 cycles after the synchronized reset is released (bank
 clear), for 128 cycles after an early frame restart, for one cycle for each
-pair of pixels that fall in two bins of one bank, and while MBIST runs.
+pair of pixels that fall in two bins of one bank, and while MBIST runs. A
+split pair of a frame ended by an early restart may or may not cost its
+cycle. A second restart accepted before ``pixN_tready`` falls for the first
+gets a 128-cycle clear of its own after the first one, and ERRORS counts
+each.
 
 2.3 AXI4-Lite
 -------------
@@ -209,10 +213,12 @@ Address Name        Access Reset      Fields
 ======= =========== ====== ========== ===========================================
 0x0000  ID          RO     0x41574201
 0x0004  CTRL        RW     0x00000001 [0] hold. No search starts while it is 1
-0x0008  STATUS      RO     0x00000003 [0] idle, no search and no MBIST running
+0x0008  STATUS      RO     0x00000003 [0] idle, no search or table access
+                                      and the MBIST request low
                                       [1] held, hold and idle together
                                       [7:4] bit 4+p is hist_done of pipe p
-                                      [8] MBIST running
+                                      [8] MBIST running, request high and
+                                      not every controller done
 0x000C  MIN_SUM     RW     0x00000040 [25:0] minimum bin sum of a zone
 0x0010  SMOOTH      RW     0x00000002 [3:0] smoothing shift k, values above 8
                                       are stored as 8
@@ -221,7 +227,9 @@ Address Name        Access Reset      Fields
                                       saturating at 0xFFFF
 ======= =========== ====== ========== ===========================================
 
-Addresses 0x0018 to 0x00FF are unmapped.
+A search ends when its gains are computed, one core cycle before its
+``gainN_valid`` pulse if one is sent. Addresses 0x0018 to 0x00FF are
+unmapped.
 
 6.3 Pipe registers
 ------------------
@@ -254,6 +262,7 @@ and ``s_axil_wdata[0]`` both 1 copies all four shadow registers at once into
 the pipe's active configuration, which drives the partition's ``cfg_*``
 inputs. The partition samples them at the next first beat that it counts,
 and uses them for that whole frame. Any other write to COMMIT does nothing.
+The active configuration resets to the same values as the shadow registers.
 GAIN_RG and GAIN_B show the gains last sent on ``gainN_data``. FRAMES,
 SKIPPED, ERRORS, GAIN_RG, GAIN_B and the global ZONE_CYCLES are read from
 registered copies, so a read returns them as they were one ``cfg_clk``
@@ -290,7 +299,8 @@ cleared by reset, and CTRL.hold resets to 1, so no search runs before the
 tables have been loaded.
 
 A table write is collected in a staging register with one 32-bit part for
-each part of a word. Writes to parts other than the last (filter part 3,
+each part of a word. Each table has its own staging register, and ``rst_n``
+clears both. Writes to parts other than the last (filter part 3,
 bias part 1) update only the staging part and end OKAY. A write to the last
 part writes the whole RAM word at w, made of the new last part and the
 staged values of the other parts, whatever was last written to them for any
@@ -318,8 +328,8 @@ The response rules are summarized below.
 | Table, read or write, while held         | OKAY                                         |
 +------------------------------------------+----------------------------------------------+
 | Table, read or write, while not held     | SLVERR, no change to the RAM or the staging  |
-| (hold 0, a search running or MBIST       | register, read data 0                        |
-| running)                                 |                                              |
+| (hold 0, a search running or the MBIST   | register, read data 0                        |
+| request high)                            |                                              |
 +------------------------------------------+----------------------------------------------+
 
 7 TAP and MBIST
@@ -434,7 +444,9 @@ In ``awb_top``, chain c of the partition scan ports is connected as
 The ``hist_`` ports are used only while the top owns the histograms, which
 it does from the acceptance of a frame's last beat until ``hist_release``.
 ``hist_done`` rises once the update pipeline has drained, at most 13 cycles
-after that beat was accepted, and stays high until the release.
+after that beat was accepted or, where the bank clear of an early restart
+holds that beat back, at most 13 cycles after the clear ends. It stays high
+until the release.
 
 While ``hist_done`` is high the top reads each zone with 128 cycles of
 ``hist_rd_en``, one for each address 0 to 127 in any order, with
@@ -481,8 +493,11 @@ testbench must accept either order.
 | AXI4-Lite read and write of one register | The read returns the value from before the write, and    |
 | accepted in one cycle                    | the write takes effect.                                  |
 +------------------------------------------+----------------------------------------------------------+
-| AXI4-Lite read accepted in a later cycle | The read waits for the write and returns the new value.  |
-| than a write                             |                                                          |
+| AXI4-Lite read accepted in a later cycle | The read waits until the write has taken effect, not     |
+| than a write                             | until its response is taken, and returns the new value.  |
+|                                          | A table read accepted one cfg_clk cycle after a write to |
+|                                          | the last part of a table word ends with SLVERR and read  |
+|                                          | data 0.                                                  |
 +------------------------------------------+----------------------------------------------------------+
 | Table read and table write of one word   | The write waits for the read, which returns the RAM word |
 | accepted in one cycle, while held        | from before the write.                                   |
@@ -501,7 +516,7 @@ testbench must accept either order.
 | Frame end while CTRL.hold is 1           | The frame waits with hist_done high. Later frames of     |
 |                                          | that pipe are skipped.                                   |
 +------------------------------------------+----------------------------------------------------------+
-| COMMIT against a counted first beat      | Free within a window. A commit whose response came at    |
+| COMMIT against a counted first beat      | Free within a window. A commit whose BVALID rose at      |
 |                                          | least 4 core cycles before the beat was accepted applies |
 |                                          | to that frame, and one accepted after the beat applies   |
 |                                          | to the next counted frame. A frame always gets all four  |
@@ -515,8 +530,9 @@ testbench must accept either order.
 | GAIN_RG and GAIN_B read across a gain    | Free. Software reads GAIN_COUNT before and after the     |
 | update                                   | pair to detect a mixed set.                              |
 +------------------------------------------+----------------------------------------------------------+
-| MIN_SUM or SMOOTH written during a       | Free. The new value applies from the current or the next |
-| search                                   | pipe result.                                             |
+| MIN_SUM or SMOOTH written during a       | Free. A new MIN_SUM applies from the next zone whose     |
+| search                                   | read ends, so one result can mix both values. A new      |
+|                                          | SMOOTH applies from the current or the next pipe result. |
 +------------------------------------------+----------------------------------------------------------+
 | Two pipes raise hist_done in one cycle   | The lower pipe is searched first. Otherwise pipes are    |
 |                                          | served in the order in which their hist_done rose.       |

@@ -88,7 +88,7 @@ Mode   test_mode scan_en MBIST select Use
 ====== ========= ======= ============ ==========================================
 func   0         0       0            Normal operation
 shift  1         1       any          Scan shift, every gate forced open
-mbist  any       any     1            March C- at speed on ``core_clk``
+mbist  0         0       1            March C- at speed on ``core_clk``
 ====== ========= ======= ============ ==========================================
 
 2.1 Clock tree
@@ -188,8 +188,9 @@ for the whole frame. The frame ends with the beat that has ``pix_tlast`` on
 line y = cfg_last_line. From the acceptance of that beat the histograms
 belong to the top, and ``stat_frames`` counts the frame. Once the update
 pipeline has drained, ``hist_done`` rises, at most 13 cycles after the last
-beat was accepted. Beats after the end of a frame and before the next first
-beat are accepted and dropped.
+beat was accepted or, where the bank clear of an early restart holds that
+beat back, at most 13 cycles after the clear ends. Beats after the end of a
+frame and before the next first beat are accepted and dropped.
 
 The special cases are handled as follows.
 
@@ -389,8 +390,9 @@ m >= 2^14, sh = 1 when m >= 2^13 and sh = 0 otherwise. E is the sum of the
 
     m        = S << (15 - e)  when e <= 15, else S >> (e - 15)
     R        = floor((2^30 - 1) / m)
-    k        = 25 - E
-    response = sat16((y * R + 2^(k-1)) >> k)
+    p        = (y * R + 2^13) >> 14
+    j        = 11 - E
+    response = sat16((p + 2^(j-1)) >> j) when j > 0, else sat16(p << -j)
     score    = response + bias[n]
 
 The peak is the bin with the largest score, and ties go to the lowest n.

@@ -88,7 +88,7 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | Power at the workload, top | estimate | 85.98 mW at TT | release 1.3, `signoff run signoff/awb_top.toml --record` |
 | Pixel rate while streaming | >= 1.9 pixels a clock | 1.9624 | awb_stats_tb workload |
 | Cycles per zone search | <= 15,000 | 12,243 | awb_top_tb workload |
-| Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | 184,645 cycles, SKIPPED 0 | awb_top_tb blanking |
+| Minimum vertical blanking, no frame skipped | 15 (Z + G) + 1,000 cycles | A blanking of 184,645 cycles (15 x 12,243 + 1,000, with G not measured) was run with SKIPPED 0 | awb_top_tb blanking |
 | Cells, first synthesis | planned 24,000 x 4 + 17,000 | 10,300 x 4 + 33,403 = 74,603 | `make synth-stats synth-top` |
 | SLVT share | <= 25% | 11.0% top, 14.5% partition, 12.7% block | release 1.3, `make level-checks` |
 | Partition utilization | 53% | 52.8% at synthesis, 56.0% routed | `scripts/check_level.tcl` |
