@@ -175,7 +175,9 @@ tms, tdi                      in   tck       every mode  8 ns (40%)
 tdo                           out  tck       every mode  8 ns (40%)
 All but clocks, TAP, resets   both scan_clk  shift       4 ns (40%)
 rst_n                         in   none      every mode  888.8 ps to the
-                                                         synchronizer
+                                                         synchronizer, 400
+                                                         ps to the ready
+                                                         and valid outputs
 trst_n                        in   none      every mode  8 ns inside
 ============================= ==== ========= =========== ===================
 
@@ -243,8 +245,9 @@ The drop of the bumps and package is not part of these figures.
 8.1 Effects and lengths
 -----------------------
 
-``rst_n`` is asserted asynchronously and released through a 2-stage
-synchronizer on ``core_clk``. ``trst_n`` resets the TAP asynchronously.
+``rst_n`` is asserted and released through a 2-stage synchronizer on
+``core_clk``, and it gates the ready and valid outputs directly, so they
+fall within 400 ps of it. ``trst_n`` resets the TAP asynchronously.
 What each reset does and its minimum length are listed below.
 
 ============ ========================================================= ======
@@ -272,8 +275,8 @@ The SoC resets the block as follows.
 
 1. With ``clk``, ``cfg_phase`` and ``tck`` running, ``rst_n`` and
    ``trst_n`` are asserted together for at least 20 ns.
-2. Both are released, ``trst_n`` with ``tms`` high. ``rst_n`` is released
-   through the block's own synchronizer and may rise at any time.
+2. Both are released, ``trst_n`` with ``tms`` high. ``rst_n`` passes the
+   block's own synchronizer and may fall and rise at any time.
 3. AXI4-Lite transfers are accepted from the first ``cfg_clk`` cycle after
    the internal reset ends. Each pipe's ``pixN_tready`` rises at most 140
    core cycles after ``rst_n``, once its banks have been cleared.

@@ -34,9 +34,10 @@ clk           in    1                  Core clock, 1.125 GHz (``core_clk``), and
                                        scan clock in mode shift (``scan_clk``)
 cfg_phase     in    1     core_clk     High in the core cycle before each rising
                                        edge of the AXI4-Lite clock
-rst_n         in    1     async        Core reset, active low, asserted
-                                       asynchronously, released through a
-                                       2-stage synchronizer
+rst_n         in    1     async        Core reset, active low, asserted and
+                                       released through a 2-stage
+                                       synchronizer, and gating the ready and
+                                       valid outputs directly
 tck           in    1                  TAP clock, 50 MHz, asynchronous to clk
 trst_n        in    1     async        TAP reset, active low
 tms           in    1     tck          TAP mode select
@@ -74,8 +75,8 @@ gainN_valid    out   1     One-cycle pulse with each new set of gains
 Within a pixel field R is in bits [35:24], G in [23:12] and B in [11:0],
 each an unsigned 12-bit value. A beat is accepted on a rising edge of
 ``clk`` at which ``pixN_tvalid`` and ``pixN_tready`` are both high.
-``pixN_tready`` comes straight from a register. It is low while the core is
-in reset, for 128 cycles after the synchronized reset is released (bank
+``pixN_tready`` comes from a register through a gate with ``rst_n``. It is
+low while ``rst_n`` is low or the core is in reset, for 128 cycles after the synchronized reset is released (bank
 clear), for 128 cycles after an early frame restart, for one cycle for each
 pair of pixels that fall in two bins of one bank, and while MBIST runs. A
 split pair of a frame ended by an early restart may or may not cost its
@@ -142,16 +143,25 @@ status levels that are read after they have settled.
 4 Reset behaviour at the ports
 ==============================
 
-No port accepts a transfer while the logic behind it is in reset. The states
-seen at the ports are listed below.
+No port accepts a transfer while the logic behind it is in reset. ``rst_n``
+reaches the internal reset through a 2-stage synchronizer on ``clk``, so the
+internal reset starts on the second core edge after ``rst_n`` falls (the
+third when the fall comes within the synchronizer's setup and hold window)
+and ends the same way after ``rst_n`` rises. The ready and valid outputs are
+gated with ``rst_n`` itself and fall within 400 ps of it, so no transfer
+completes at an edge that comes at least 400 ps plus the port's output delay
+(section 3) after ``rst_n`` falls. The states seen at the ports are listed
+below.
 
 +--------------------------------+--------------------------------------------------------------+
 | Condition                      | Ports                                                        |
 +================================+==============================================================+
-| rst_n low, and until 2 core    | ``pixN_tready``, ``s_axil_awready``, ``s_axil_wready``,      |
-| cycles after its release       | ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and |
-|                                | ``gainN_valid`` low, every gain in ``gainN_data`` at 0x1000, |
-|                                | ``bist_done`` and ``bist_fail`` low                          |
+| rst_n low                      | ``pixN_tready``, ``s_axil_awready``, ``s_axil_wready``,      |
+|                                | ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and |
+|                                | ``gainN_valid`` low                                          |
++--------------------------------+--------------------------------------------------------------+
+| Internal reset, and until 2    | The same outputs low, every gain in ``gainN_data`` at        |
+| core cycles after it ends      | 0x1000, ``bist_done`` and ``bist_fail`` low                  |
 +--------------------------------+--------------------------------------------------------------+
 | After the release              | ``pixN_tready`` low for the 128-cycle bank clear, high again |
 |                                | at most 140 core cycles after rst_n rises. AXI4-Lite accepts |
@@ -162,7 +172,9 @@ seen at the ports are listed below.
 +--------------------------------+--------------------------------------------------------------+
 
 An AXI4-Lite transfer in progress when ``rst_n`` is asserted is lost and
-gets no response. The master must be reset with the block or discard it.
+gets no response. The master must be reset with the block or discard it. A
+table write whose transfer completed before ``rst_n`` fell may or may not
+reach its RAM word, and it writes the whole word or none of it.
 
 5 Gain output
 =============
@@ -213,8 +225,8 @@ Address Name        Access Reset      Fields
 ======= =========== ====== ========== ===========================================
 0x0000  ID          RO     0x41574201
 0x0004  CTRL        RW     0x00000001 [0] hold. No search starts while it is 1
-0x0008  STATUS      RO     0x00000003 [0] idle, no search or table access
-                                      and the MBIST request low
+0x0008  STATUS      RO     0x00000003 [0] idle, no search and the MBIST
+                                      request low
                                       [1] held, hold and idle together
                                       [7:4] bit 4+p is hist_done of pipe p
                                       [8] MBIST running, request high and
@@ -356,9 +368,12 @@ The request register is in the ``tck`` domain and is cleared by ``trst_n``
 and in Test-Logic-Reset. It reaches the MBIST controllers as a level through
 a 2-stage synchronizer on ``core_clk``. A rising edge starts March C- on all
 38 macros at once, and a low level aborts every controller and clears done.
-Done returns to ``tck`` through a synchronizer, and the fail bits are taken
-into the ``tck`` domain only once done is seen there, so MBIST_STATUS reads
-done 0 with all fail bits 0 until then.
+Done returns to ``tck`` through a 2-stage synchronizer. The fail bits are
+sampled on the first ``tck`` edge that sees done and are taken three edges
+later only if done is still seen then, so MBIST_STATUS never reads done 1
+with fail bits other than those of the run that finished. It reads done 0
+with all fail bits 0 until then, and again from the fourth ``tck`` edge
+after done falls.
 
 7.2 MBIST status order
 ----------------------
@@ -495,9 +510,6 @@ testbench must accept either order.
 +------------------------------------------+----------------------------------------------------------+
 | AXI4-Lite read accepted in a later cycle | The read waits until the write has taken effect, not     |
 | than a write                             | until its response is taken, and returns the new value.  |
-|                                          | A table read accepted one cfg_clk cycle after a write to |
-|                                          | the last part of a table word ends with SLVERR and read  |
-|                                          | data 0.                                                  |
 +------------------------------------------+----------------------------------------------------------+
 | Table read and table write of one word   | The write waits for the read, which returns the RAM word |
 | accepted in one cycle, while held        | from before the write.                                   |
@@ -577,8 +589,10 @@ testbench must accept either order.
 | rst_n during MBIST                       | The controllers reset and the run is lost. If the        |
 |                                          | request is still 1 after the release, a new run starts.  |
 +------------------------------------------+----------------------------------------------------------+
-| rst_n during a TAP access                | The TAP is unaffected. MBIST_STATUS captures done 0 and  |
-|                                          | fail 0 (the reset values) until a run has finished.      |
+| rst_n during a TAP access                | The TAP is unaffected. From the fourth tck edge after    |
+|                                          | the internal reset MBIST_STATUS captures done 0 and fail |
+|                                          | 0 until a run has finished. Before that it may capture   |
+|                                          | the finished run's done and fail bits.                   |
 +------------------------------------------+----------------------------------------------------------+
 | trst_n during AXI4-Lite or pixel traffic | No effect on the core.                                   |
 +------------------------------------------+----------------------------------------------------------+

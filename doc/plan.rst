@@ -33,7 +33,7 @@ used only through their wrappers.
 Unit                 Function
 ==================== =========================================================
 awb_clock_div        ``cfg_clk`` from ``clk`` through a clock gate
-awb_reset_sync       Core reset, asynchronous assertion, synchronized release
+awb_reset_sync       Core reset, synchronized assertion and release
 awb_axil_regs        AXI4-Lite slave, registers and table staging
 awb_search_ctrl      Pipe scheduling, zone sequence, table access
 awb_hist_load        Histogram read, clear and normalization
@@ -491,11 +491,14 @@ Z + G (cycles per zone)         B_min      Time         Note
 7.1 Reset domains
 -----------------
 
-``rst_n`` is asserted asynchronously and released through a 2-stage
-synchronizer on ``core_clk``. Every register behind it is reset
-synchronously from the synchronized reset, because no ASAP7 scan flop has an
-asynchronous reset. ``trst_n`` resets the TAP asynchronously, and the TAP is
-not scanned. What each reset does is listed below.
+``rst_n`` is taken into ``core_clk`` through a 2-stage synchronizer, for its
+assertion as for its release, so every ``core_clk`` and ``cfg_clk`` register
+takes the reset on a clock edge and no register or memory write is split.
+Every register behind it is reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The ready and valid ports are gated with
+``rst_n`` itself, so they fall with it while the internal reset is on its
+way. ``trst_n`` resets the TAP asynchronously, and the TAP is not scanned.
+What each reset does is listed below.
 
 ================ ==============================================================
 Reset            Effect
@@ -540,12 +543,15 @@ up as follows.
 | Total                                                        | 4           |
 +--------------------------------------------------------------+-------------+
 
-In those 2 cycles every synchronous register sees a reset edge, including
-both ends of the table handshake (``tbl_req`` on ``cfg_clk``, ``tbl_ack`` on
-``core_clk``) and both stages of each core-side synchronizer, so no stale
-toggle or level is left. The reset synchronizer clears asynchronously and
-holds the reset for 2 more core edges after the release, which adds margin.
-The partitions then clear their banks for 128 cycles.
+The synchronizer passes ``rst_n`` to the internal reset 2 core edges later
+at both ends, so the internal reset lasts as many core edges as ``rst_n`` was
+seen low. With the fall and the rise each anywhere within a core cycle, 4
+cycles leave at least 2 edges of internal reset. In those 2 cycles every
+synchronous register sees a reset edge, including both ends of the table
+handshake (``tbl_req`` on ``cfg_clk``, ``tbl_ack`` on ``core_clk``) and both
+stages of each core-side synchronizer, so no stale toggle or level is left.
+``clk`` and ``cfg_phase`` must run while ``rst_n`` is low. The partitions
+then clear their banks for 128 cycles.
 
 ``trst_n`` must be low for at least one TCK period (20 ns) with ``tck``
 running. The TAP state, the IR and the MBIST request clear asynchronously,
@@ -866,10 +872,10 @@ partition side takes at most 40% of the period and the top side the rest,
 which gives the budgets below.
 
 The synchronized reset ``rst_n`` is the one exception. It goes straight to
-the synchronous reset terms, because ``pix_tready`` must fall in the cycle
-in which the reset is asserted, and a register in front of it would let the
-partition accept a beat during reset. Its path inside the partition still
-fits the 355 ps share.
+the synchronous reset terms, so that the partitions take the reset on the
+same core edge as the top, and its path inside the partition still fits the
+355 ps share. The top gates each ``pixN_tready`` port with its own ``rst_n``
+input, so the port falls with ``rst_n`` before the internal reset arrives.
 
 ========================== ==========
 Part of 0.8888 ns          Budget
