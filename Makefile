@@ -514,6 +514,11 @@ tap-sim: final-stats final-top
 mbist-sim: final-stats final-top
 	MBIST_SIM_DIR=$(MBIST_SIM) scripts/mbist_sim.sh $(FINAL_top) $(FINAL_stats)
 
+# The same bench on the RTL, which needs nothing built
+.PHONY: mbist-sim-rtl
+mbist-sim-rtl:
+	MBIST_SIM_DIR=$(BUILD)/mbist_sim_rtl scripts/mbist_sim.sh --rtl
+
 tap-list: final-stats final-top
 	$(PYTHON_EXE) scripts/tap_list.py $(call relative,$(FINAL_top)) --partition $(call relative,$(FINAL_stats)) \
 	  --tap $(call relative,$(TAP_SIM)/tap_measured.txt) --mbist $(call relative,$(MBIST_SIM)/mbist_measured.txt) \

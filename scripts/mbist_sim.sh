@@ -1,15 +1,26 @@
 #!/usr/bin/env bash
 # ============================================================================
-# mbist_sim.sh : MBIST simulation of the top netlist through the TAP
+# mbist_sim.sh : MBIST simulation of the top through the TAP
 # ============================================================================
 
 set -uo pipefail
 
+# --rtl runs the same bench on the RTL of designs/awb_top.json
+rtl=0
+if [ "${1:-}" = "--rtl" ]; then
+    rtl=1
+    shift
+fi
 netlist=${1:+$(readlink -f "$1")}
 partition=${2:+$(readlink -f "$2")}
-output=$(readlink -f "${MBIST_SIM_DIR:-$(dirname "$0")/../build/mbist_sim}")
+if [ "$rtl" -eq 1 ]; then
+    output=$(readlink -f "${MBIST_SIM_DIR:-$(dirname "$0")/../build/mbist_sim_rtl}")
+    tests=${MBIST_SIM_TESTS:-kinds map done_reset reset_edges}
+else
+    output=$(readlink -f "${MBIST_SIM_DIR:-$(dirname "$0")/../build/mbist_sim}")
+    tests=${MBIST_SIM_TESTS:-kinds map done_reset}
+fi
 timeout_s=${MBIST_SIM_TIMEOUT:-3600}
-tests=${MBIST_SIM_TESTS:-kinds map}
 cd "$(dirname "$0")/.."
 
 fail() {
@@ -20,10 +31,20 @@ fail() {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-[ -n "$netlist" ] || { echo "usage: $0 TOP_NETLIST PARTITION_NETLIST"; fail "no netlist given"; }
-[ -f "$netlist" ] || fail "netlist $netlist not found"
-[ -n "$partition" ] || fail "the top needs the partition netlist"
-[ -f "$partition" ] || fail "partition netlist $partition not found"
+python=${PYTHON_EXE:-python3}
+if [ "$rtl" -eq 1 ]; then
+    mapfile -t design < <("$python" -c 'import json; print("\n".join(json.load(open("designs/awb_top.json"))["files"]))')
+    [ "${#design[@]}" -gt 0 ] || fail "no RTL files in designs/awb_top.json"
+    for file in "${design[@]}"; do
+        [ -f "$file" ] || fail "$file not found"
+    done
+else
+    [ -n "$netlist" ] || { echo "usage: $0 TOP_NETLIST PARTITION_NETLIST | --rtl"; fail "no netlist given"; }
+    [ -f "$netlist" ] || fail "netlist $netlist not found"
+    [ -n "$partition" ] || fail "the top needs the partition netlist"
+    [ -f "$partition" ] || fail "partition netlist $partition not found"
+    design=("$netlist" "$partition")
+fi
 command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
 
@@ -58,12 +79,47 @@ for vt in R L SL; do
 done > "$cells"
 
 # ----------------------------------------------------------------------------
-# Fault sites from the netlists
+# Fault sites
 # ----------------------------------------------------------------------------
+# The macros are numbered in the fail-bit order of the Aoraki-AWB Interface,
+# section 7.2. In the RTL the read data are variables, whose bits Icarus
+# cannot force, so a stuck macro there has its model's planted fault turned
+# on instead, which inverts read data bit 0.
+if [ "$rtl" -eq 1 ]; then
+"$python" - > "$work/mbist_faults.vh" 2> "$work/faults.log" <<'EOF' \
+    || fail "$(cat "$work/faults.log")"
+sites = {}
+for copy in range(4):
+    for bank in range(8):
+        sites[8 * copy + bank] = ("u_stats%d.u_bank%d.u_mem" % (copy, bank), "fault_bits")
+for buffer in range(4):
+    sites[32 + buffer] = ("u_search.u_fft_buf%d.u_mem" % buffer, "fault")
+sites[36] = ("u_search.u_filter_ram.u_mem", "fault")
+sites[37] = ("u_search.u_bias_ram.u_mem", "fault")
+
+print("// mbist_faults.vh : written by scripts/mbist_sim.sh for the RTL")
+print("localparam integer FAULT_BIT = 0;")
+print("function string macro_name(input integer index);")
+print("  case (index)")
+for index in range(38):
+    print('    %d: macro_name = "%s";' % (index, sites[index][0]))
+print('    default: macro_name = "none";')
+print("  endcase")
+print("endfunction")
+for task, value in (("stick", 1), ("unstick", 0)):
+    print("task %s(input integer index);" % task)
+    print("  case (index)")
+    for index in range(38):
+        print("    %d: dut.%s.%s = %d;" % (index, sites[index][0], sites[index][1], value))
+    print("    default: ;")
+    print("  endcase")
+    if value:
+        print('  $display("MBIST INFO %s read bit %0d inverted", macro_name(index), FAULT_BIT);')
+    print("endtask")
+EOF
+else
 # Icarus cannot force a bit of the model's output register, so the net on
-# read data bit 5 of each macro is forced instead. The macros are numbered
-# in the fail-bit order of the Aoraki-AWB Interface, section 7.2.
-python=${PYTHON_EXE:-python3}
+# read data bit 5 of each macro is forced instead.
 "$python" - "$netlist" "$partition" > "$work/mbist_faults.vh" 2> "$work/faults.log" <<'EOF' \
     || fail "$(cat "$work/faults.log")"
 import re
@@ -130,18 +186,27 @@ for task, action in (("stick", "force"), ("unstick", "release")):
         print('  $display("MBIST INFO %s read bit %0d stuck at %b", macro_name(index), FAULT_BIT, stuck_value);')
     print("endtask")
 EOF
+fi
 
 # ----------------------------------------------------------------------------
 # Compile
 # ----------------------------------------------------------------------------
 # Zero delay. The Icarus SDF reader splits the netlist's escaped names,
-# such as u_search\.u_bias_ram\.u_mem, at every dot.
-timing="zero delay"
-echo "mbist sim ($timing): $netlist $partition"
+# such as u_search\.u_bias_ram\.u_mem, at every dot. Icarus skips the
+# concurrent assertions of the RTL, which the sign-off bench runs.
+if [ "$rtl" -eq 1 ]; then
+    timing="RTL, zero delay"
+    options=(-gsupported-assertions -DRTL_SIM)
+    echo "mbist sim ($timing): designs/awb_top.json"
+else
+    timing="zero delay"
+    options=()
+    echo "mbist sim ($timing): $netlist $partition"
+fi
 start=$SECONDS
-printf '%s\n' "+timescale+1ns/10ps" "+incdir+tb/netlist" "+incdir+$work" "$bench" "$netlist" "$partition" \
+printf '%s\n' "+timescale+1ns/10ps" "+incdir+tb/netlist" "+incdir+$work" "$bench" "${design[@]}" \
     "${models[@]}" "$cells" > "$work/files.f"
-if ! iverilog -g2012 -s awb_top_mbist_tb -o "$work/sim.vvp" -c "$work/files.f" > "$work/compile.log" 2>&1; then
+if ! iverilog -g2012 "${options[@]}" -s awb_top_mbist_tb -o "$work/sim.vvp" -c "$work/files.f" > "$work/compile.log" 2>&1; then
     tail -n 20 "$work/compile.log"
     fail "compile error, see $work/compile.log"
 fi
@@ -186,7 +251,12 @@ done
 
 [ "$status" -eq 0 ] || fail "see the lines above"
 
-# Measured values for the instruction list, from a passing run only
+if [ "$rtl" -eq 1 ]; then
+    echo "MBIST SIM PASS awb_top ($timing)"
+    exit 0
+fi
+
+# Measured values for the instruction list, from a passing netlist run only
 {
     echo "# MBIST measurements from $bench"
     echo "# netlist $netlist"

@@ -950,6 +950,14 @@ module awb_top_tb;
             s_axil_rdata, s_axil_rresp, s_axil_rvalid};
   endfunction
 
+  // A fall of rst_n may close the handshakes at once, so the checks that the
+  // AXI4-Lite outputs change only on cfg_clk edges skip a window in which it
+  // fell.
+  int rst_falls = 0;
+
+  always @(negedge rst_n)
+    rst_falls++;
+
   // Core side: reset values, pix_tready after reset, gain pulses
   always @(negedge clk) begin
     if (monitors_on) begin
@@ -999,16 +1007,21 @@ module awb_top_tb;
   end
 
   // cfg_clk side: outputs change only on cfg_clk edges, responses hold until taken
+  int first_half_falls = 0;
+  int prev_falls       = 0;
+
   always @(negedge clk) begin
     if (monitors_on) begin
       if (!cfg_phase) begin
         axil_first_half = axil_outputs();
+        first_half_falls = rst_falls;
       end else begin
-        check(axil_outputs() == axil_first_half, "AXI4-Lite output changed between cfg_clk edges");
+        if (rst_falls == first_half_falls)
+          check(axil_outputs() == axil_first_half, "AXI4-Lite output changed between cfg_clk edges");
         if (cfg_reset_edge) begin
           check(!s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid,
                 "AXI4-Lite ready or valid high in reset");
-        end else begin
+        end else if (rst_n && rst_falls == prev_falls) begin
           if (prev_bvalid && !prev_bready)
             check(s_axil_bvalid && s_axil_bresp == prev_bresp, "write response dropped or changed before bready");
           if (prev_rvalid && !prev_rready)
@@ -1021,6 +1034,7 @@ module awb_top_tb;
         prev_rvalid = s_axil_rvalid;
         prev_rready = s_axil_rready;
         prev_rpayload = {s_axil_rdata, s_axil_rresp};
+        prev_falls = rst_falls;
       end
     end
   end
@@ -1029,11 +1043,13 @@ module awb_top_tb;
   // never changes them
   always @(posedge clk) begin
     logic [38:0] rising_half;
+    int          falls;
     #(0.4 * period_ns);
     rising_half = axil_outputs();
+    falls = rst_falls;
     @(negedge clk);
     #(0.4 * period_ns);
-    if (monitors_on && axil_outputs() !== rising_half)
+    if (monitors_on && rst_falls == falls && axil_outputs() !== rising_half)
       fail("AXI4-Lite output changed on a falling clk edge");
   end
 
@@ -1434,6 +1450,68 @@ module awb_top_tb;
       write_reg(FILTER_BASE + 16'(16 * w + 4 * k), filter_mem[4 * w + k]);
   endtask
 
+  // A write and a read driven at the pins, the read accepted on the cfg_clk
+  // edge after the one that accepts the write
+  task automatic write_then_read(input logic [15:0] write_address, input logic [31:0] data,
+                                 input logic [3:0] strb, input logic [15:0] read_address,
+                                 input logic [31:0] expected);
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+    bit          write_done;
+    bit          read_done;
+    int          waited;
+
+    cfg_step();
+    s_axil_awaddr = write_address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = read_address;
+    s_axil_rready = 1'b1;
+    cfg_step();
+    s_axil_arvalid = 1'b1;
+    cfg_sample();
+    check(s_axil_awready && s_axil_wready && !s_axil_arready,
+          $sformatf("setup: write 0x%04h not accepted alone", write_address));
+    @(posedge clk);
+    #(quarter_ns);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    cfg_sample();
+    check(s_axil_arready, $sformatf("setup: read 0x%04h not accepted one cfg_clk cycle after the write", read_address));
+    @(posedge clk);
+    #(quarter_ns);
+    s_axil_arvalid = 1'b0;
+
+    write_done = 1'b0;
+    read_done = 1'b0;
+    waited = 0;
+    while (!(write_done && read_done) && waited < 200) begin
+      cfg_sample();
+      if (s_axil_bvalid && !write_done) begin
+        write_done = 1'b1;
+        bresp = s_axil_bresp;
+      end
+      if (s_axil_rvalid && !read_done) begin
+        read_done = 1'b1;
+        rresp = s_axil_rresp;
+        rdata = s_axil_rdata;
+      end
+      @(posedge clk);
+      #(quarter_ns);
+      waited++;
+    end
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    check(write_done && bresp == OKAY, $sformatf("write 0x%04h before a read: response %b", write_address, bresp));
+    check(read_done && rresp == OKAY && rdata == expected,
+          $sformatf("read 0x%04h one cfg_clk cycle after a write of 0x%04h: response %b data 0x%08h, expected OKAY 0x%08h",
+                    read_address, write_address, rresp, rdata, expected));
+  endtask
+
   task automatic test_tables();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1485,6 +1563,19 @@ module awb_top_tb;
       axil_read(FILTER_BASE + 16'(16 * 200 + 4), data, resp2);
     join
     check(resp == OKAY && resp2 == OKAY && data == filter_mem[801], "CTRL write against a table read");
+
+    note("a read accepted one cfg_clk cycle after a last-part write waits for it");
+    expect_reg(REG_STATUS, 32'h3);
+    write_then_read(FILTER_BASE + 16'(16 * 17 + 12), 32'h2468_ACE0, 4'hF, FILTER_BASE + 16'(16 * 17 + 12), 32'h2468_ACE0);
+    write_then_read(FILTER_BASE + 16'(16 * 17 + 12), 32'h1357_9BDF, 4'b0110, REG_STATUS, 32'h3);
+    write_then_read(BIAS_BASE + 16'(8 * 23 + 4), 32'h0F1E_2D3C, 4'hF, BIAS_BASE + 16'(8 * 23 + 4), 32'h0F1E_2D3C);
+    write_then_read(BIAS_BASE + 16'(8 * 23 + 4), 32'h4B5A_6978, 4'b1000, REG_STATUS, 32'h3);
+    write_then_read(BIAS_BASE + 16'(8 * 23 + 4), 32'h8796_A5B4, 4'hF, FILTER_BASE + 16'(16 * 200 + 8), filter_mem[802]);
+    restore_filter_word(17);
+    write_reg(BIAS_BASE + 16'(8 * 23), bias_mem[46]);
+    write_reg(BIAS_BASE + 16'(8 * 23 + 4), bias_mem[47]);
+    check_filter_word(17, filter_mem[68], filter_mem[69], filter_mem[70], filter_mem[71]);
+    expect_reg(BIAS_BASE + 16'(8 * 23 + 4), bias_mem[47]);
 
     restore_filter_word(9);
     restore_filter_word(11);
@@ -1939,6 +2030,178 @@ module awb_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: resets, assertion inside a cycle
+  // ==========================================================================
+  // rst_n falls part way through a cycle with a transfer offered on one port.
+  // No handshake may complete at the next edge, so every ready and valid
+  // output is sampled 0.1 core period before it.
+  function automatic string open_ports();
+    string text;
+    text = "";
+    for (int p = 0; p < 4; p++) begin
+      if (pix_tready[p] !== 1'b0)
+        text = {text, $sformatf(" pix%0d_tready", p)};
+      if (gain_valid[p] !== 1'b0)
+        text = {text, $sformatf(" gain%0d_valid", p)};
+    end
+    if (s_axil_awready !== 1'b0)
+      text = {text, " s_axil_awready"};
+    if (s_axil_wready !== 1'b0)
+      text = {text, " s_axil_wready"};
+    if (s_axil_arready !== 1'b0)
+      text = {text, " s_axil_arready"};
+    if (s_axil_bvalid !== 1'b0)
+      text = {text, " s_axil_bvalid"};
+    if (s_axil_rvalid !== 1'b0)
+      text = {text, " s_axil_rvalid"};
+    return text;
+  endfunction
+
+  task automatic check_closed(input string what);
+    string text;
+    text = open_ports();
+    if (text != "")
+      fail($sformatf("%s: high with rst_n low:%s", what, text));
+  endtask
+
+  // rst_n falls after fall_cycles, raising both response readies with it, and
+  // the ports are checked check_cycles later
+  task automatic fall_and_check(input real fall_cycles, input real check_cycles, input string what);
+    #(fall_cycles * period_ns);
+    rst_n = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    #(check_cycles * period_ns);
+    check_closed(what);
+  endtask
+
+  task automatic end_reset();
+    #(RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    abort_streams();
+    wait_ready();
+  endtask
+
+  // Times in core cycles after the rising edge that opens the window. The
+  // checks are made 0.1 cycle before the edge that closes it.
+  task automatic test_reset_assertion();
+    real fall_at [2];
+    int  waited;
+    bit  accepted;
+
+    note("pixels: rst_n falls with pipe 0 streaming");
+    fall_at = '{0.35, 0.7};
+    for (int k = 0; k < 2; k++) begin
+      start_frame(0, F_LONG1, 64);
+      do
+        @(negedge clk);
+      while (!(pix_tvalid[0] && pix_tready[0]));
+      @(posedge clk);
+      #(0.3 * period_ns);
+      check(pix_tvalid[0] && pix_tready == 4'hF, "setup: pipe 0 not streaming");
+      fall_and_check(fall_at[k] - 0.3, 0.9 - fall_at[k],
+                     $sformatf("beat offered on pipe 0, rst_n fell at %.2f", fall_at[k]));
+      end_reset();
+    end
+
+    note("AXI4-Lite: rst_n falls with a write response waiting for bready");
+    fall_at = '{0.3, 1.6};
+    for (int k = 0; k < 2; k++) begin
+      cfg_step();
+      s_axil_awaddr = REG_SMOOTH;
+      s_axil_wdata = 32'h5;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      waited = 0;
+      forever begin
+        cfg_sample();
+        if (s_axil_bvalid || waited > 20)
+          break;
+        accepted = s_axil_awready;
+        waited++;
+        @(posedge clk);
+        #(quarter_ns);
+        if (accepted) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+      end
+      @(posedge clk);
+      #(0.05 * period_ns);
+      check(s_axil_bvalid && !s_axil_awvalid, "setup: no write response waiting");
+      fall_and_check(fall_at[k] - 0.05, 1.9 - fall_at[k],
+                     $sformatf("write response waiting, rst_n fell at %.2f", fall_at[k]));
+      end_reset();
+    end
+
+    note("AXI4-Lite: rst_n falls with read data waiting for rready");
+    for (int k = 0; k < 2; k++) begin
+      cfg_step();
+      s_axil_araddr = REG_SMOOTH;
+      s_axil_arvalid = 1'b1;
+      waited = 0;
+      forever begin
+        cfg_sample();
+        if (s_axil_rvalid || waited > 20)
+          break;
+        accepted = s_axil_arready;
+        waited++;
+        @(posedge clk);
+        #(quarter_ns);
+        if (accepted)
+          s_axil_arvalid = 1'b0;
+      end
+      @(posedge clk);
+      #(0.05 * period_ns);
+      check(s_axil_rvalid && !s_axil_arvalid, "setup: no read data waiting");
+      fall_and_check(fall_at[k] - 0.05, 1.9 - fall_at[k],
+                     $sformatf("read data waiting, rst_n fell at %.2f", fall_at[k]));
+      end_reset();
+    end
+
+    note("AXI4-Lite: rst_n falls with awready, wready and arready high");
+    for (int k = 0; k < 2; k++) begin
+      cfg_step();
+      s_axil_awaddr = REG_SMOOTH;
+      s_axil_wdata = 32'h6;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_araddr = REG_ID;
+      s_axil_arvalid = 1'b1;
+      cfg_sample();
+      @(posedge clk);
+      #(0.05 * period_ns);
+      check(s_axil_awready && s_axil_wready && s_axil_arready, "setup: ready outputs not high");
+      fall_and_check(fall_at[k] - 0.05, 1.9 - fall_at[k],
+                     $sformatf("write and read offered, rst_n fell at %.2f", fall_at[k]));
+      end_reset();
+    end
+
+    // rst_n falls after the falling edge, at which the monitor takes the pulse
+    note("gains: rst_n falls in the cycle of a gain0_valid pulse");
+    gains_strict = 1'b0;
+    config_small(0);
+    release_hold();
+    start_frame(0, F_ONE_A);
+    wait_streams();
+    wait (gain_valid[0] === 1'b1);
+    #(0.65 * period_ns);
+    rst_n = 1'b0;
+    #(0.05 * period_ns);
+    check(gain_valid == 4'h0, "gain0_valid high just after rst_n fell");
+    #(0.2 * period_ns);
+    check_closed("gain0_valid pulse, rst_n fell at 0.65");
+    end_reset();
+  endtask
+
+  // ==========================================================================
   // Test: reset_min
   // ==========================================================================
   // Minimum lengths: rst_n 4 core cycles, trst_n and both together one TCK period
@@ -2334,7 +2597,10 @@ module awb_top_tb;
         test_probe();
       end
       "phase":       test_phase();
-      "resets":      test_resets();
+      "resets": begin
+        test_resets();
+        test_reset_assertion();
+      end
       "reset_min":   test_reset_min();
       "blanking":    test_blanking();
       "mbist":       test_mbist();

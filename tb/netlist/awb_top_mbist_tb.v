@@ -1,5 +1,5 @@
 // ============================================================================
-// awb_top_mbist_tb.v : top netlist, March C- through the TAP
+// awb_top_mbist_tb.v : top netlist or RTL, March C- through the TAP
 // ============================================================================
 
 `timescale 1ns/100fs
@@ -38,7 +38,8 @@ module awb_top_mbist_tb;
   // mbist_faults.vh is written by scripts/mbist_sim.sh from the netlists. It
   // gives macro_name(index) in fail-bit order, and stick(index) and
   // unstick(index), which force and release the net on read data bit
-  // FAULT_BIT of that macro to stuck_value.
+  // FAULT_BIT of that macro to stuck_value. On the RTL they turn the
+  // model's planted fault on and off instead.
   reg stuck_value = 1'b1;
 
   `include "mbist_faults.vh"
@@ -344,11 +345,197 @@ module awb_top_mbist_tb;
   endtask
 
   // ==========================================================================
+  // rst_n just after done
+  // ==========================================================================
+  // rst_n falls between the tck edge at which the first stage of the done
+  // synchronizer takes done (T1) and the one that takes the fail bits (T1 +
+  // 2), and MBIST_STATUS is captured on a chosen tck edge after T1. A capture
+  // with done 1 must hold the fail bits of the run, and every capture from
+  // the reset until the next run has finished must read 0. The request stays
+  // 1, so a new run follows each reset.
+  localparam integer DONE_MACRO = 21;
+
+  real done_time = 0.0;
+  real fall_time = 0.0;
+
+  always @(posedge bist_done)
+    done_time = $realtime;
+
+  always @(negedge rst_n)
+    fall_time = $realtime;
+
+  task check_capture(input [STATUS_BITS-1:0] status, input [MACROS-1:0] expected, input string name);
+    begin
+      if (status[0] === 1'b1)
+        check(status[STATUS_BITS-1:1] === expected, $sformatf("%0s done with the run's fail bits", name),
+              $sformatf("captured at %0.3f ns: done 1, fail %b, expected %b", capture_dr_time,
+                        status[STATUS_BITS-1:1], expected));
+      if (fall_time > done_time && capture_dr_time > fall_time)
+        check(status === {STATUS_BITS{1'b0}}, $sformatf("%0s reads 0 until a new run has finished", name),
+              $sformatf("captured %0.3f ns after rst_n fell: done %b, fail %b", capture_dr_time - fall_time,
+                        status[0], status[STATUS_BITS-1:1]));
+    end
+  endtask
+
+  task reset_after_done(input real delay, input integer capture_edge, input [MACROS-1:0] expected);
+    reg [MAX_SCAN-1:0] shifted;
+    integer            k;
+    real               first_time;
+    string             name;
+    begin
+      name = $sformatf("rst_n %0.1f ns after T1, capture at T1 + %0d:", delay, capture_edge);
+      if (bist_done === 1'b1) begin
+        check(1'b0, $sformatf("%0s run under way at the start", name), "bist_done already high");
+      end else begin
+        @(posedge bist_done);
+        fork
+          begin
+            @(posedge tck);
+            #(delay);
+            rst_n = 1'b0;
+            repeat (RESET_CYCLES) @(posedge clk);
+            #(DRIVE_DELAY);
+            rst_n = 1'b1;
+          end
+          begin
+            // The TAP idles in Run-Test/Idle with tms low through T1
+            @(posedge tck);
+            first_time = $realtime;
+            for (k = 0; k < capture_edge - 3; k = k + 1)
+              tap_clock(1'b0, 1'b0, shifted[0]);
+            tap_dr(STATUS_BITS, {MAX_SCAN{1'b0}}, shifted);
+          end
+        join
+        check(capture_dr_time - first_time > (capture_edge - 0.5) * TCK_PERIOD &&
+              capture_dr_time - first_time < (capture_edge + 0.5) * TCK_PERIOD, $sformatf("%0s capture edge", name),
+              $sformatf("captured %0.3f ns after T1", capture_dr_time - first_time));
+        $display("MBIST INFO %0s captured done=%b fail=%b", name, shifted[0], shifted[STATUS_BITS-1:1]);
+        check_capture(shifted[STATUS_BITS-1:0], expected, name);
+        tap_dr(STATUS_BITS, {MAX_SCAN{1'b0}}, shifted);
+        check_capture(shifted[STATUS_BITS-1:0], expected, $sformatf("%0s next capture", name));
+      end
+    end
+  endtask
+
+  task test_done_reset;
+    reg [3:0]          ir_captured;
+    reg [MAX_SCAN-1:0] shifted;
+    reg [MACROS-1:0]   expected;
+    integer            polls;
+    integer            delay_index;
+    integer            capture_edge;
+    real               delays [0:1];
+    begin
+      delays[0] = 1.0;
+      delays[1] = 25.0;
+      expected  = {{(MACROS-1){1'b0}}, 1'b1} << DONE_MACRO;
+      core_reset;
+      stuck_value = 1'b1;
+      stick(DONE_MACRO);
+      runs = runs + 1;
+      mbist_start;
+      tap_ir(IR_MBIST_STATUS, ir_captured);
+
+      for (delay_index = 0; delay_index < 2; delay_index = delay_index + 1)
+        for (capture_edge = 3; capture_edge <= 6; capture_edge = capture_edge + 1)
+          reset_after_done(delays[delay_index], capture_edge, expected);
+
+      // The last run finishes undisturbed
+      polls      = 0;
+      shifted[0] = 1'b0;
+      while (shifted[0] !== 1'b1 && polls < POLL_LIMIT) begin
+        tap_dr(STATUS_BITS, {MAX_SCAN{1'b0}}, shifted);
+        check_capture(shifted[STATUS_BITS-1:0], expected, "poll after the last reset");
+        polls = polls + 1;
+      end
+      running  = 1'b0;
+      watching = 1'b0;
+      check(shifted[0] === 1'b1 && shifted[STATUS_BITS-1:1] === expected, "run after the last reset",
+            $sformatf("done %b, fail %b after %0d polls", shifted[0], shifted[STATUS_BITS-1:1], polls));
+      mbist_stop;
+      unstick(DONE_MACRO);
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset edges
+  // ==========================================================================
+  // The synchronized core reset is the synchronous reset of every clk and
+  // cfg_clk register, so it may change only on a rising clk edge, whatever
+  // the point of the cycle at which rst_n changes. It is probed inside the
+  // RTL, whose names the netlists do not keep.
+`ifdef RTL_SIM
+  localparam integer PHASES      = 8;
+  localparam integer HOLD_CYCLES = 8;
+
+  real    clk_rise_time = 0.0;
+  reg     watch_reset   = 1'b0;
+  integer core_fall     = -1;
+  integer core_rise     = -1;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(dut.core_rst_n) begin
+    if (watch_reset) begin
+      check($realtime == clk_rise_time, $sformatf("core reset changes on a clk edge (%b)", dut.core_rst_n),
+            $sformatf("changed to %b at %0.3f ns, %0.3f ns after the last rising clk edge", dut.core_rst_n,
+                      $realtime, $realtime - clk_rise_time));
+      if (dut.core_rst_n === 1'b0)
+        core_fall = cycle;
+      else
+        core_rise = cycle;
+    end
+  end
+
+  task test_reset_edges;
+    integer phase;
+    integer fall_cycle;
+    integer rise_cycle;
+    real    fall_point;
+    real    rise_point;
+    begin
+      core_reset;
+      repeat (4) @(posedge clk);
+      watch_reset = 1'b1;
+      for (phase = 0; phase < PHASES; phase = phase + 1) begin
+        fall_point = (phase + 0.5) / PHASES;
+        rise_point = (PHASES - phase - 0.5) / PHASES;
+        core_fall  = -1;
+        core_rise  = -1;
+
+        @(posedge clk);
+        #(fall_point * CLK_PERIOD);
+        rst_n      = 1'b0;
+        fall_cycle = cycle;
+        repeat (HOLD_CYCLES) @(posedge clk);
+        #(rise_point * CLK_PERIOD);
+        rst_n      = 1'b1;
+        rise_cycle = cycle;
+        repeat (4) @(posedge clk);
+        #(DRIVE_DELAY);
+
+        $display("MBIST INFO rst_n fell at %0.3f and rose at %0.3f of a cycle, core reset fell %0d and rose %0d edges later",
+                 fall_point, rise_point, core_fall - fall_cycle, core_rise - rise_cycle);
+        check(core_fall > fall_cycle && core_fall <= fall_cycle + HOLD_CYCLES - 2,
+              $sformatf("core reset asserted on a clk edge after rst_n fell at %0.3f", fall_point),
+              $sformatf("fell %0d edges after rst_n", core_fall - fall_cycle));
+        check(core_rise == rise_cycle + 2, $sformatf("core reset released on the second edge after rst_n rose at %0.3f", rise_point),
+              $sformatf("rose %0d edges after rst_n", core_rise - rise_cycle));
+      end
+      watch_reset = 1'b0;
+    end
+  endtask
+`endif
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   // kinds: clean run, one macro of each kind stuck with a core reset before
   // each next run, clean run, frame. map: six runs with macro i + 1 coded
   // in binary over the faulted sets, which names the macro of every bit.
+  // done_reset: rst_n just after done, eight times. reset_edges: rst_n at
+  // eight points of a core cycle, on the RTL.
   integer kinds [0:3];
   integer kind;
   integer index;
@@ -420,6 +607,14 @@ module awb_top_mbist_tb;
         check(code == index + 1, $sformatf("fail[%0d] names its macro", index),
               $sformatf("code %0d", code));
       end
+    end else if (test == "done_reset") begin
+      test_done_reset;
+    end else if (test == "reset_edges") begin
+`ifdef RTL_SIM
+      test_reset_edges;
+`else
+      check(1'b0, "reset_edges", "the core reset is probed on the RTL only");
+`endif
     end else begin
       $display("MBIST FAIL unknown test %0s", test);
       errors = errors + 1;

@@ -26,6 +26,7 @@ integer    tap_errors     = 0;
 integer    update_dr_tck  = 0;
 integer    update_dr_core = 0;
 integer    capture_dr_tck = 0;
+real       capture_dr_time = 0.0;
 
 function [3:0] tap_next(input [3:0] state, input mode);
   begin
@@ -71,8 +72,10 @@ task tap_clock(input mode, input data, output sampled);
       update_dr_tck  = tck_count;
       update_dr_core = cycle;
     end
-    if (tap_state == CAPTURE_DR)
-      capture_dr_tck = tck_count;
+    if (tap_state == CAPTURE_DR) begin
+      capture_dr_tck  = tck_count;
+      capture_dr_time = $realtime;
+    end
     tap_state = tap_next(tap_state, mode);
   end
 endtask

@@ -191,7 +191,8 @@ CI runs `.ci/run`, which installs the Debian packages it needs and runs
     make test
 
 `make test` runs `scripts/ci_test.sh`: `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition through global and
+lock,design,bench,coverage,mutants` at both levels, the MBIST bench on the
+RTL (`make mbist-sim-rtl`), the partition through global and
 detailed placement with its failure checks (unconstrained endpoints,
 unmatched constraints, illegal macros, unconnected supplies), the floorplan
 and scan target check on the placed partition, `signoff run --early` on the
