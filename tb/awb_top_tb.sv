@@ -207,6 +207,8 @@ module awb_top_tb;
   longint cycle          = 0;    // core rising edges so far
   int     release_edges  = 0;    // rising edges with rst_n high since it rose
   bit     reset_edge     = 1'b1; // the last rising edge saw the core in reset
+  bit     internal_edge  = 1'b1; // the registers took the reset at the last rising edge
+  bit [1:0] low_before   = 2'b11; // rst_n low at the last two rising edges
   bit     cfg_reset_edge = 1'b1; // the last cfg_clk edge saw the core in reset
   longint rst_rise_cycle = 0;
   bit     monitors_on    = 1'b0;
@@ -266,6 +268,8 @@ module awb_top_tb;
     forever begin
       clk = 1'b1;
       cycle++;
+      internal_edge = low_before[1];
+      low_before = {low_before[0], !rst_n};
       if (!rst_n) begin
         reset_edge = 1'b1;
         release_edges = 0;
@@ -958,15 +962,19 @@ module awb_top_tb;
   always @(negedge rst_n)
     rst_falls++;
 
-  // Core side: reset values, pix_tready after reset, gain pulses
+  // Core side: reset values, pix_tready after reset, gain pulses. The ready
+  // and valid ports are low from the fall of rst_n, and the level outputs take
+  // their reset values two core edges after the first edge that sees it low,
+  // when the internal reset reaches their registers.
   always @(negedge clk) begin
     if (monitors_on) begin
       if (reset_edge) begin
         check(pix_tready == 4'b0, "pix_tready high in reset");
         check(gain_valid == 4'b0, "gain_valid high in reset");
-        check(!bist_done && !bist_fail, "bist_done or bist_fail high in reset");
+        if (internal_edge)
+          check(!bist_done && !bist_fail, "bist_done or bist_fail high in reset");
         for (int p = 0; p < 4; p++) begin
-          if (gain_data[p] != UNITY_GAINS)
+          if (internal_edge && gain_data[p] != UNITY_GAINS)
             fail($sformatf("gain%0d_data 0x%012h in reset", p, gain_data[p]));
           last_gain[p] = UNITY_GAINS;
           ready_seen[p] = 1'b0;
