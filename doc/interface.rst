@@ -145,9 +145,9 @@ status levels that are read after they have settled.
 
 No port accepts a transfer while the logic behind it is in reset. ``rst_n``
 reaches the internal reset through a 2-stage synchronizer on ``clk``, so the
-internal reset starts on the second core edge after ``rst_n`` falls (the
-third when the fall comes within the synchronizer's setup and hold window)
-and ends the same way after ``rst_n`` rises. The ready and valid outputs are
+registers take the reset on the third core edge after ``rst_n`` falls (the
+fourth when the fall comes within the synchronizer's setup and hold window)
+and leave it on the third core edge after ``rst_n`` rises, in the same way. The ready and valid outputs are
 gated with ``rst_n`` itself and fall within 400 ps of it, so no transfer
 completes at an edge that comes at least 400 ps plus the port's output delay
 (section 3) after ``rst_n`` falls. The states seen at the ports are listed
@@ -160,8 +160,9 @@ below.
 |                                | ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and |
 |                                | ``gainN_valid`` low                                          |
 +--------------------------------+--------------------------------------------------------------+
-| Internal reset, and until 2    | The same outputs low, every gain in ``gainN_data`` at        |
-| core cycles after it ends      | 0x1000, ``bist_done`` and ``bist_fail`` low                  |
+| From the third core edge after | The same outputs low, every gain in ``gainN_data`` at        |
+| rst_n falls to the third after | 0x1000, ``bist_done`` and ``bist_fail`` low                  |
+| it rises                       |                                                              |
 +--------------------------------+--------------------------------------------------------------+
 | After the release              | ``pixN_tready`` low for the 128-cycle bank clear, high again |
 |                                | at most 140 core cycles after rst_n rises. AXI4-Lite accepts |
