@@ -16,7 +16,7 @@ module awb_stats_tb;
   localparam int DONE_LATENCY   = 13;
   localparam int CLEAR_CYCLES   = 128;
   localparam int RELEASE_CYCLES = 2;
-  localparam int MIN_RESET      = 4;
+  localparam int MIN_RESET      = 2;           // internal reset edges from the shortest rst_n
   localparam int BIST_CYCLES    = 8000;
   localparam int DONE_TIMEOUT   = 4000;
   localparam int WATCHDOG       = 400000;

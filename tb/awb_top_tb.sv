@@ -207,11 +207,26 @@ module awb_top_tb;
   longint cycle          = 0;    // core rising edges so far
   int     release_edges  = 0;    // rising edges with rst_n high since it rose
   bit     reset_edge     = 1'b1; // the last rising edge saw the core in reset
-  bit     internal_edge  = 1'b1; // the registers took the reset at the last rising edge
-  bit [1:0] low_before   = 2'b11; // rst_n low at the last two rising edges
   bit     cfg_reset_edge = 1'b1; // the last cfg_clk edge saw the core in reset
   longint rst_rise_cycle = 0;
   bit     monitors_on    = 1'b0;
+
+  // Core reset as the synchronizer takes it, bit 0 for the last rising edge
+  realtime  edge_time       = 0.0;
+  bit [2:0] edges_low       = 3'b111; // rst_n low before each of the last three edges
+  bit [2:0] edges_changed   = 3'b000; // rst_n changed at the edge itself
+  bit       core_reset_edge = 1'b1;   // the last edge reset the core registers
+  bit       reset_unsure    = 1'b0;   // the last edge may or may not have done so
+
+  // rst_n is copied with the time of its change in one step, so that a
+  // reader in the same time step sees both old or both new.
+  logic     rst_level       = 1'b0;
+  realtime  rst_change_time = 0.0;
+
+  always @(rst_n) begin
+    rst_level = rst_n;
+    rst_change_time = $realtime;
+  end
 
   task automatic fail(input string text);
     errors++;
@@ -261,15 +276,13 @@ module awb_top_tb;
   // The cfg_phase divider runs in the same process as clk, so that it toggles
   // a quarter period after each rising edge like every other input.
   task automatic run_core_clock();
-    // Hold clk low for half a period before its first rise. At time zero the
-    // asynchronous clear of the reset synchronizer has not landed yet, so an
-    // edge there finds the partitions' reset released from a random start.
+    // Hold clk low for half a period before its first rise, so that the
+    // first edge already finds rst_n low at the reset synchronizer.
     #(half_ns);
     forever begin
       clk = 1'b1;
       cycle++;
-      internal_edge = low_before[1];
-      low_before = {low_before[0], !rst_n};
+      edge_time = $realtime;
       if (!rst_n) begin
         reset_edge = 1'b1;
         release_edges = 0;
@@ -282,6 +295,15 @@ module awb_top_tb;
       if (cfg_phase)
         cfg_reset_edge = reset_edge;
       #(quarter_ns) cfg_phase = !cfg_phase;
+
+      // The core registers take the internal reset two edges after the first
+      // synchronizer stage takes rst_n. A change in the time step of an edge
+      // may be taken there or one edge later, so the edge that would show it
+      // is not judged.
+      edges_low = {edges_low[1:0], (rst_change_time >= edge_time) ? rst_level : !rst_level};
+      edges_changed = {edges_changed[1:0], rst_change_time == edge_time};
+      core_reset_edge = edges_low[2];
+      reset_unsure = edges_changed[2];
       #(half_ns - quarter_ns) clk = 1'b0;
       #(half_ns);
     end
@@ -941,7 +963,7 @@ module awb_top_tb;
   int          pulses_total     = 0;
   bit          mbist_active     = 1'b0;
   bit          ready_seen  [4]  = '{default: 1'b1};
-  logic [38:0] axil_first_half  = '0;
+  logic [40:0] axil_first_half  = '0;
   logic        prev_bvalid      = 1'b0;
   logic        prev_bready      = 1'b0;
   logic [1:0]  prev_bresp       = '0;
@@ -949,34 +971,49 @@ module awb_top_tb;
   logic        prev_rready      = 1'b0;
   logic [33:0] prev_rpayload    = '0;
 
-  function automatic logic [38:0] axil_outputs();
+  function automatic logic [40:0] axil_outputs();
     return {s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready,
             s_axil_rdata, s_axil_rresp, s_axil_rvalid};
   endfunction
 
-  // A fall of rst_n may close the handshakes at once, so the checks that the
-  // AXI4-Lite outputs change only on cfg_clk edges skip a window in which it
-  // fell.
-  int rst_falls = 0;
+  // Ready and valid bits of axil_outputs(), gated with rst_n
+  localparam logic [40:0] AXIL_GATED = {1'b1, 1'b1, 2'b00, 1'b1, 1'b1, 32'd0, 2'b00, 1'b1};
 
-  always @(negedge rst_n)
-    rst_falls++;
+  // Outputs to compare with an earlier sample. Once rst_n is low, a ready or
+  // valid bit of that sample may have fallen with it, at any time.
+  function automatic logic [40:0] axil_outputs_since(input logic [40:0] earlier);
+    if (rst_n)
+      return axil_outputs();
+    return axil_outputs() | (earlier & AXIL_GATED);
+  endfunction
 
-  // Core side: reset values, pix_tready after reset, gain pulses. The ready
-  // and valid ports are low from the fall of rst_n, and the level outputs take
-  // their reset values two core edges after the first edge that sees it low,
-  // when the internal reset reaches their registers.
+  function automatic logic [12:0] handshake_outputs();
+    return {pix_tready, gain_valid, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+  endfunction
+
+  // Core side: reset values, pix_tready after reset, gain pulses
   always @(negedge clk) begin
     if (monitors_on) begin
       if (reset_edge) begin
         check(pix_tready == 4'b0, "pix_tready high in reset");
         check(gain_valid == 4'b0, "gain_valid high in reset");
-        if (internal_edge)
+        if (core_reset_edge && !reset_unsure)
           check(!bist_done && !bist_fail, "bist_done or bist_fail high in reset");
+
+        // Gains hold until the internal reset takes them to 1.0
         for (int p = 0; p < 4; p++) begin
-          if (internal_edge && gain_data[p] != UNITY_GAINS)
-            fail($sformatf("gain%0d_data 0x%012h in reset", p, gain_data[p]));
-          last_gain[p] = UNITY_GAINS;
+          if (reset_unsure) begin
+            if (gain_data[p] != UNITY_GAINS && gain_data[p] != last_gain[p])
+              fail($sformatf("gain%0d_data 0x%012h as the reset arrived", p, gain_data[p]));
+            last_gain[p] = gain_data[p];
+          end else if (core_reset_edge) begin
+            if (gain_data[p] != UNITY_GAINS)
+              fail($sformatf("gain%0d_data 0x%012h in reset", p, gain_data[p]));
+            last_gain[p] = UNITY_GAINS;
+          end else if (gain_data[p] != last_gain[p] && !mbist_active) begin
+            fail($sformatf("gain%0d_data changed without a pulse", p));
+            last_gain[p] = gain_data[p];
+          end
           ready_seen[p] = 1'b0;
         end
       end else begin
@@ -1015,21 +1052,17 @@ module awb_top_tb;
   end
 
   // cfg_clk side: outputs change only on cfg_clk edges, responses hold until taken
-  int first_half_falls = 0;
-  int prev_falls       = 0;
-
   always @(negedge clk) begin
     if (monitors_on) begin
       if (!cfg_phase) begin
         axil_first_half = axil_outputs();
-        first_half_falls = rst_falls;
       end else begin
-        if (rst_falls == first_half_falls)
-          check(axil_outputs() == axil_first_half, "AXI4-Lite output changed between cfg_clk edges");
+        check(axil_outputs_since(axil_first_half) == axil_first_half,
+              "AXI4-Lite output changed between cfg_clk edges");
         if (cfg_reset_edge) begin
           check(!s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid,
                 "AXI4-Lite ready or valid high in reset");
-        end else if (rst_n && rst_falls == prev_falls) begin
+        end else if (rst_n) begin
           if (prev_bvalid && !prev_bready)
             check(s_axil_bvalid && s_axil_bresp == prev_bresp, "write response dropped or changed before bready");
           if (prev_rvalid && !prev_rready)
@@ -1042,7 +1075,6 @@ module awb_top_tb;
         prev_rvalid = s_axil_rvalid;
         prev_rready = s_axil_rready;
         prev_rpayload = {s_axil_rdata, s_axil_rresp};
-        prev_falls = rst_falls;
       end
     end
   end
@@ -1050,15 +1082,28 @@ module awb_top_tb;
   // AXI4-Lite outputs come from cfg_clk registers, so a falling clk edge
   // never changes them
   always @(posedge clk) begin
-    logic [38:0] rising_half;
-    int          falls;
+    logic [40:0] rising_half;
     #(0.4 * period_ns);
     rising_half = axil_outputs();
-    falls = rst_falls;
     @(negedge clk);
     #(0.4 * period_ns);
-    if (monitors_on && rst_falls == falls && axil_outputs() !== rising_half)
+    if (monitors_on && axil_outputs_since(rising_half) !== rising_half)
       fail("AXI4-Lite output changed on a falling clk edge");
+  end
+
+  // Ready and valid ports fall in the time step in which rst_n falls, so they
+  // are checked 1 ps later, the next step, and at every change until rst_n
+  // rises. A change in the time step of the fall is not judged.
+  always @(negedge rst_n) begin
+    #(0.001);
+    if (monitors_on && !rst_n && handshake_outputs() != '0)
+      fail($sformatf("ready or valid output high 1 ps after rst_n fell (0x%04h)", handshake_outputs()));
+  end
+
+  always @(pix_tready or gain_valid or s_axil_awready or s_axil_wready or s_axil_arready or
+           s_axil_bvalid or s_axil_rvalid) begin
+    if (monitors_on && !rst_n && !rst_level && rst_change_time < $realtime && handshake_outputs() != '0)
+      fail($sformatf("ready or valid output rose while rst_n was low (0x%04h)", handshake_outputs()));
   end
 
   // ==========================================================================

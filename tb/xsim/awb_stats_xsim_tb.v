@@ -13,7 +13,7 @@ module awb_stats_xsim_tb;
   localparam real    DRIVE_DELAY  = CLK_PERIOD / 4.0;
   localparam real    SAMPLE_DELAY = CLK_PERIOD / 8.0;
   localparam integer IDLE_CYCLES  = 10;
-  localparam integer RESET_CYCLES = 4;
+  localparam integer RESET_CYCLES = 2;            // internal reset edges from the shortest rst_n
   localparam integer RUN_CYCLES   = 400;
   localparam integer CONTROLS     = 6;
 
