@@ -98,10 +98,12 @@ foreach { stack x orientation drop } [list $west_stack $west_x MY $entry_height 
 # Gain registers
 # Each pipe's gain registers are held in the south margin under the east
 # part of their partition, next to their own pins. They are found as the
-# flops that drive a gain port, directly or through one inverter.
+# flops that drive a gain port, directly or through one inverter. The
+# gate of gainN_valid with rst_n is passed on its other input.
 proc port_register { port_name } {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
+  set reset_net [[$block findBTerm rst_n] getNet]
   for { set depth 0 } { $depth < 3 } { incr depth } {
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -118,7 +120,7 @@ proc port_register { port_name } {
     }
     set inputs {}
     foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [$iterm getNet] != $reset_net } {
         lappend inputs [$iterm getNet]
       }
     }

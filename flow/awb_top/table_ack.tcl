@@ -148,8 +148,14 @@ dict for {name inst} $ack_cone {
     incr west
   }
 }
+# With every gating cell in the west, the acknowledge crosses the die once
+# already, and tbl_ack stays where global placement put it.
+if { [llength $east] == 0 && $west == 0 } {
+  utl::error FLW 934 "table_ack: no gating cell of the acknowledge found"
+}
 if { [llength $east] == 0 } {
-  utl::error FLW 931 "table_ack: no gating cell of the acknowledge lies beside the tbl_rdata registers"
+  utl::info FLW 931 "table_ack: no gating cell of the acknowledge lies beside the tbl_rdata registers ($west west), tbl_ack left in place"
+  return
 }
 
 # Cells of the acknowledge's cone, outside the data's, on a path from
