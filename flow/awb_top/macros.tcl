@@ -99,11 +99,40 @@ foreach { stack x orientation drop } [list $west_stack $west_x MY $entry_height 
 # Each pipe's gain registers are held in the south margin under the east
 # part of their partition, next to their own pins. They are found as the
 # flops that drive a gain port, directly or through one inverter. The
-# gate of gainN_valid with rst_n is passed on its other input.
+# gate of gainN_valid with rst_n, buffered or not, is passed on its other
+# input.
+proc from_reset { net } {
+  set reset_net [[[ord::get_db_block] findBTerm rst_n] getNet]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    if { $net == $reset_net } {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" || ![[$driver getMaster] isCore] } {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
 proc port_register { port_name } {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
-  set reset_net [[$block findBTerm rst_n] getNet]
   for { set depth 0 } { $depth < 3 } { incr depth } {
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -120,7 +149,7 @@ proc port_register { port_name } {
     }
     set inputs {}
     foreach iterm [$driver getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [$iterm getNet] != $reset_net } {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && ![from_reset [$iterm getNet]] } {
         lappend inputs [$iterm getNet]
       }
     }
