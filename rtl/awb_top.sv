@@ -360,10 +360,15 @@ module awb_top (
   // which samples on every second core edge.
   assign gain_strobe = gain_valid | gain_valid_late;
 
-  assign gain0_data  = gain_data[0];
-  assign gain1_data  = gain_data[1];
-  assign gain2_data  = gain_data[2];
-  assign gain3_data  = gain_data[3];
+  // The gain ports are gated with the raw reset like the valid ports: from
+  // the fall of rst_n each gain reads its reset value, 0x1000, so that no
+  // result loaded before the synchronized reset arrives reaches a port
+  // without its valid pulse.
+  localparam logic [47:0] GAIN_RESET = 48'h1000_1000_1000;
+  assign gain0_data  = rst_n ? gain_data[0] : GAIN_RESET;
+  assign gain1_data  = rst_n ? gain_data[1] : GAIN_RESET;
+  assign gain2_data  = rst_n ? gain_data[2] : GAIN_RESET;
+  assign gain3_data  = rst_n ? gain_data[3] : GAIN_RESET;
   assign gain0_valid = gain_valid[0] & rst_n;
   assign gain1_valid = gain_valid[1] & rst_n;
   assign gain2_valid = gain_valid[2] & rst_n;

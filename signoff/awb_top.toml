@@ -105,7 +105,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "core reset, asserted and released through the two stages of awb_reset_sync, so that every register takes it on a clock edge; outside that chain rst_n only gates the ready and valid ports, which are outputs and hold no state"
+reason = "core reset, asserted and released through the two stages of awb_reset_sync, so that every register takes it on a clock edge; outside that chain rst_n only gates the ready and valid ports and the gain ports to their reset values, which are outputs and hold no state"
 
 [[crossing]]
 scheme = "other"

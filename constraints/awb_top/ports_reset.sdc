@@ -7,12 +7,13 @@
 # core period.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
 
-# rst_n also gates the ready and valid ports, which must fall within 400 ps
-# of it. The bound includes each port's output delay (ports_pixel.sdc,
-# ports_axil.sdc), so the receiver's own budget is kept as well.
+# rst_n also gates the ready and valid ports and the gain ports, which must
+# take their reset values within 400 ps of it. The bound includes each
+# port's output delay (ports_pixel.sdc, ports_axil.sdc), so the receiver's
+# own budget is kept as well.
 set reset_to_port 400
 set_max_delay [expr {$reset_to_port + 360}] -ignore_clock_latency \
-  -from [get_ports rst_n] -to [get_ports {pix*_tready gain*_valid}]
+  -from [get_ports rst_n] -to [get_ports {pix*_tready gain*_valid gain*_data*}]
 set_max_delay [expr {$reset_to_port + 890}] -ignore_clock_latency \
   -from [get_ports rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
 

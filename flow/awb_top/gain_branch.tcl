@@ -2,7 +2,8 @@
 # gain_branch.tcl : gain port nets kept to the port alone
 # ============================================================================
 
-# Each gain register drives its port through an inverter and the port
+# Each gain register drives its port through an inverter, the gate that
+# takes the port to its reset value while rst_n is low, and the port
 # buffer, and the same nets carry the AXI4-Lite read-back copy of the gain
 # (u_axil_regs.gain_copy, on cfg_clk), the register's own hold loop and
 # the next scan register's SI pin. The read-back needs hold delay at FF,
@@ -36,6 +37,33 @@ proc net_driver { net } {
   return "NULL"
 }
 
+# A net that comes from the rst_n port, directly or through single-input
+# cells: the other input of the gates that take each gain port to its
+# reset value while rst_n is low.
+proc from_reset { net } {
+  set reset_net [[[ord::get_db_block] findBTerm rst_n] getNet]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    if { $net == $reset_net } {
+      return 1
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![[[$driver getInst] getMaster] isCore] } {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
 proc is_register { inst } {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
@@ -46,6 +74,7 @@ set tied 0
 set branches 0
 set branch_buffers {}
 set held 0
+set grouped 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { ![string match gain* $port] || [$bterm getIoType] ne "OUTPUT" } {
@@ -53,7 +82,8 @@ foreach bterm [$block getBTerms] {
   }
   incr ports
   # Walk back from the port: the port buffer, then single-input cells up
-  # to the register, holding the chain of nets between them.
+  # to the register, holding the chain of nets between them. The gate
+  # with rst_n counts as a single-input cell, its input from rst_n aside.
   set net [$bterm getNet]
   set chain_cells {}
   set chain_nets {}
@@ -70,7 +100,7 @@ foreach bterm [$block getBTerms] {
     }
     set inputs {}
     foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![from_reset [$iterm getNet]] } {
         lappend inputs [$iterm getNet]
       }
     }
@@ -97,6 +127,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   # Loads that are not on the chain go behind a branch buffer
+  set port_first_branch [llength $branch_buffers]
   set index 0
   foreach chain_net $chain_nets {
     incr index
@@ -128,6 +159,22 @@ foreach bterm [$block getBTerms] {
     $chain_net setDoNotTouch 1
     incr held
   }
+  # The register's gain region is a fence: global placement keeps every
+  # cell outside the group out of it. The port buffer, the gate with rst_n,
+  # the inverter and the branch buffers of the port were outside the group,
+  # so they were pushed out of the margin under their own pins and piled up
+  # at the region's end; under partition 2 that pile covered the pixel
+  # pins and detailed routing stalled there. They join the register's group
+  # here, and detailed placement puts them inside the region.
+  set group [$register getGroup]
+  if { $group ne "NULL" } {
+    foreach cell [concat $chain_cells [lrange $branch_buffers $port_first_branch end]] {
+      if { [$cell getGroup] eq "NULL" } {
+        $group addInst $cell
+        incr grouped
+      }
+    }
+  }
 }
 if { $held == 0 } {
   utl::error FLW 943 "gain_branch: no gain port held"
@@ -153,4 +200,4 @@ if { $unsupplied > 0 } {
 if { [llength $free_ports] > 0 } {
   utl::info FLW 945 "gain_branch: [llength $free_ports] ports without a register within four cells: [lsort $free_ports]"
 }
-utl::info FLW 944 "gain_branch: $ports gain ports ($tied tied off), $branches branch buffers, $held nets held to their port"
+utl::info FLW 944 "gain_branch: $ports gain ports ($tied tied off), $branches branch buffers, $held nets held to their port, $grouped cells added to the gain regions"
