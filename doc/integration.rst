@@ -176,8 +176,9 @@ tdo                           out  tck       every mode  8 ns (40%)
 All but clocks, TAP, resets   both scan_clk  shift       4 ns (40%)
 rst_n                         in   none      every mode  888.8 ps to the
                                                          synchronizer, 400
-                                                         ps to the ready
-                                                         and valid outputs
+                                                         ps to the ready,
+                                                         valid and gain
+                                                         outputs
 trst_n                        in   none      every mode  8 ns inside
 ============================= ==== ========= =========== ===================
 
@@ -246,17 +247,19 @@ The drop of the bumps and package is not part of these figures.
 -----------------------
 
 ``rst_n`` is asserted and released through a 2-stage synchronizer on
-``core_clk``, and it gates the ready and valid outputs directly, so they
-fall within 400 ps of it. ``trst_n`` resets the TAP asynchronously.
+``core_clk``, and it gates the ready, valid and gain outputs directly, so
+within 400 ps of it the ready and valid outputs are low and every gain
+reads 1.0. ``trst_n`` resets the TAP asynchronously.
 What each reset does and its minimum length are listed below.
 
 ============ ========================================================= ======
 Reset        Effect                                                    Length
 ============ ========================================================= ======
 rst_n alone  Every ``core_clk`` and ``cfg_clk`` register. Ready        3.6 ns
-             outputs are low, and the banks are cleared for 128 cycles
-             after the release. The TAP keeps its MBIST request, so a
-             lost run starts again after the release.
+             outputs are low, gains read 1.0, and the banks are
+             cleared for 128 cycles after the release. The TAP keeps
+             its MBIST request, so a lost run starts again after the
+             release.
 trst_n alone The TAP goes to Test-Logic-Reset with IDCODE selected,    20 ns
              and the MBIST request is cleared, which aborts a running
              MBIST. The core is not otherwise affected.

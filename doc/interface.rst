@@ -147,21 +147,25 @@ No port accepts a transfer while the logic behind it is in reset. ``rst_n``
 reaches the internal reset through a 2-stage synchronizer on ``clk``, so the
 registers take the reset on the third core edge after ``rst_n`` falls (the
 fourth when the fall comes within the synchronizer's setup and hold window)
-and leave it on the third core edge after ``rst_n`` rises, in the same way. The ready and valid outputs are
-gated with ``rst_n`` itself and fall within 400 ps of it, so no transfer
-completes at an edge that comes at least 400 ps plus the port's output delay
-(section 3) after ``rst_n`` falls. The states seen at the ports are listed
-below.
+and leave it on the third core edge after ``rst_n`` rises, in the same way.
+The ready and valid outputs and the gain outputs are gated with ``rst_n``
+itself. Within 400 ps of its fall the ready and valid outputs are low and
+every gain reads 0x1000, so no transfer completes at an edge that comes at
+least 400 ps plus the port's output delay (section 3) after ``rst_n``
+falls. With ``rst_n`` low for the minimum length given in the Aoraki-AWB
+Specification, section 7.2, the registers behind these ports take the reset
+while ``rst_n`` is still low, so none of them shows its state from before
+the reset again. The states seen at the ports are listed below.
 
 +--------------------------------+--------------------------------------------------------------+
 | Condition                      | Ports                                                        |
 +================================+==============================================================+
 | rst_n low                      | ``pixN_tready``, ``s_axil_awready``, ``s_axil_wready``,      |
 |                                | ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid`` and |
-|                                | ``gainN_valid`` low                                          |
+|                                | ``gainN_valid`` low, every gain in ``gainN_data`` at 0x1000  |
 +--------------------------------+--------------------------------------------------------------+
-| From the third core edge after | The same outputs low, every gain in ``gainN_data`` at        |
-| rst_n falls to the third after | 0x1000, ``bist_done`` and ``bist_fail`` low                  |
+| From the third core edge after | The same outputs low and gains at 0x1000, ``bist_done`` and  |
+| rst_n falls to the third after | ``bist_fail`` low                                            |
 | it rises                       |                                                              |
 +--------------------------------+--------------------------------------------------------------+
 | After the release              | ``pixN_tready`` low for the 128-cycle bank clear, high again |
@@ -193,7 +197,9 @@ Bits         Gain    Value
 ``gainN_valid`` is high for one cycle per pipe result, and ``gainN_data``
 takes the new value in that cycle and holds it until the next pulse. When no
 zone of a frame qualifies (every zone's bin sum is 0 or below MIN_SUM), the gains
-hold and no pulse is sent. After reset every gain is 1.0. The smoothing and
+hold and no pulse is sent. From the fall of ``rst_n`` to the first pulse
+after the reset every gain is 1.0 (section 4), and a result that reaches
+the gain registers after ``rst_n`` has fallen is never shown. The smoothing and
 the number formats are given in the Aoraki-AWB Specification, section 5.
 
 6 AXI4-Lite

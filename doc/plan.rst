@@ -497,7 +497,8 @@ takes the reset on a clock edge and no register or memory write is split.
 Every register behind it is reset synchronously, because no ASAP7 scan flop
 has an asynchronous reset. The ready and valid ports are gated with
 ``rst_n`` itself, so they fall with it while the internal reset is on its
-way. ``trst_n`` resets the TAP asynchronously, and the TAP is not scanned.
+way, and the gain ports are gated in the same way to their reset value,
+1.0. ``trst_n`` resets the TAP asynchronously, and the TAP is not scanned.
 What each reset does is listed below.
 
 ================ ==============================================================
@@ -506,8 +507,9 @@ Reset            Effect
 rst_n alone      Every ``core_clk`` and ``cfg_clk`` register: partitions,
                  search engine, AXI4-Lite registers, MBIST controllers and the
                  core side of the synchronizers. AXI4-Lite ready and
-                 ``pix_tready`` are low. After the release each partition
-                 clears its eight banks (128 cycles, ``pix_tready`` low). The
+                 ``pix_tready`` are low, and every gain reads 1.0. After
+                 the release each partition clears its eight banks (128
+                 cycles, ``pix_tready`` low). The
                  TAP keeps its state and its MBIST request. A running MBIST is
                  lost, and a new run starts after the release if the request
                  is still 1
