@@ -39,10 +39,12 @@ proc net_driver { net } {
 
 # A net that comes from the rst_n port, directly or through single-input
 # cells: the other input of the gates that take each gain port to its
-# reset value while rst_n is low.
+# reset value while rst_n is low. rst_n reaches the 132 gates through
+# synthesis's buffers, the port buffer and the buffers that timing-driven
+# placement adds, so the walk is allowed 12 cells.
 proc from_reset { net } {
   set reset_net [[[ord::get_db_block] findBTerm rst_n] getNet]
-  for { set depth 0 } { $depth < 4 } { incr depth } {
+  for { set depth 0 } { $depth < 12 } { incr depth } {
     if { $net == $reset_net } {
       return 1
     }

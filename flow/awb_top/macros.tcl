@@ -103,7 +103,7 @@ foreach { stack x orientation drop } [list $west_stack $west_x MY $entry_height 
 # input.
 proc from_reset { net } {
   set reset_net [[[ord::get_db_block] findBTerm rst_n] getNet]
-  for { set depth 0 } { $depth < 4 } { incr depth } {
+  for { set depth 0 } { $depth < 12 } { incr depth } {
     if { $net == $reset_net } {
       return 1
     }
