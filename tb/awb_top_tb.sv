@@ -219,11 +219,13 @@ module awb_top_tb;
   bit       reset_unsure    = 1'b0;   // the last edge may or may not have done so
 
   // rst_n is copied with the time of its change in one step, so that a
-  // reader in the same time step sees both old or both new.
+  // reader in the same time step sees both old or both new. Both edges are
+  // named because Verilator 5.046 left the time at 0 under a plain
+  // always @(rst_n).
   logic     rst_level       = 1'b0;
   realtime  rst_change_time = 0.0;
 
-  always @(rst_n) begin
+  always @(posedge rst_n or negedge rst_n) begin
     rst_level = rst_n;
     rst_change_time = $realtime;
   end
@@ -991,6 +993,27 @@ module awb_top_tb;
     return {pix_tready, gain_valid, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
   endfunction
 
+  // Gain ports between pulses. A change of rst_n in the time step of the
+  // sample may or may not have reached the port yet, so either value passes
+  // there and the next sample judges the new level.
+  task automatic check_gain_hold(input int p);
+    if (rst_change_time == $realtime) begin
+      if (gain_data[p] != UNITY_GAINS && gain_data[p] != last_gain[p])
+        fail($sformatf("gain%0d_data 0x%012h as rst_n changed", p, gain_data[p]));
+    end else if (!rst_n) begin
+      if (gain_data[p] != UNITY_GAINS)
+        fail($sformatf("gain%0d_data 0x%012h with rst_n low", p, gain_data[p]));
+      last_gain[p] = UNITY_GAINS;
+    end else if (core_reset_edge && !reset_unsure) begin
+      if (gain_data[p] != UNITY_GAINS)
+        fail($sformatf("gain%0d_data 0x%012h in reset", p, gain_data[p]));
+      last_gain[p] = UNITY_GAINS;
+    end else if (gain_data[p] != last_gain[p] && !mbist_active) begin
+      fail($sformatf("gain%0d_data changed without a pulse", p));
+      last_gain[p] = gain_data[p];
+    end
+  endtask
+
   // Core side: reset values, pix_tready after reset, gain pulses
   always @(negedge clk) begin
     if (monitors_on) begin
@@ -1000,20 +1023,8 @@ module awb_top_tb;
         if (core_reset_edge && !reset_unsure)
           check(!bist_done && !bist_fail, "bist_done or bist_fail high in reset");
 
-        // Gains hold until the internal reset takes them to 1.0
         for (int p = 0; p < 4; p++) begin
-          if (reset_unsure) begin
-            if (gain_data[p] != UNITY_GAINS && gain_data[p] != last_gain[p])
-              fail($sformatf("gain%0d_data 0x%012h as the reset arrived", p, gain_data[p]));
-            last_gain[p] = gain_data[p];
-          end else if (core_reset_edge) begin
-            if (gain_data[p] != UNITY_GAINS)
-              fail($sformatf("gain%0d_data 0x%012h in reset", p, gain_data[p]));
-            last_gain[p] = UNITY_GAINS;
-          end else if (gain_data[p] != last_gain[p] && !mbist_active) begin
-            fail($sformatf("gain%0d_data changed without a pulse", p));
-            last_gain[p] = gain_data[p];
-          end
+          check_gain_hold(p);
           ready_seen[p] = 1'b0;
         end
       end else begin
@@ -1042,9 +1053,8 @@ module awb_top_tb;
               expect_index++;
             end
             last_gain[p] = gain_data[p];
-          end else if (gain_data[p] != last_gain[p] && !mbist_active) begin
-            fail($sformatf("gain%0d_data changed without a pulse", p));
-            last_gain[p] = gain_data[p];
+          end else begin
+            check_gain_hold(p);
           end
         end
       end
@@ -1091,19 +1101,29 @@ module awb_top_tb;
       fail("AXI4-Lite output changed on a falling clk edge");
   end
 
-  // Ready and valid ports fall in the time step in which rst_n falls, so they
-  // are checked 1 ps later, the next step, and at every change until rst_n
-  // rises. A change in the time step of the fall is not judged.
+  // Ready and valid ports fall, and gain ports take their reset value, in the
+  // time step in which rst_n falls, so they are checked 1 ps later, the next
+  // step, and at every change until rst_n rises. A change in the time step of
+  // the fall is not judged.
   always @(negedge rst_n) begin
     #(0.001);
     if (monitors_on && !rst_n && handshake_outputs() != '0)
       fail($sformatf("ready or valid output high 1 ps after rst_n fell (0x%04h)", handshake_outputs()));
+    for (int p = 0; p < 4; p++)
+      if (monitors_on && !rst_n && gain_data[p] != UNITY_GAINS)
+        fail($sformatf("gain%0d_data 0x%012h 1 ps after rst_n fell", p, gain_data[p]));
   end
 
   always @(pix_tready or gain_valid or s_axil_awready or s_axil_wready or s_axil_arready or
            s_axil_bvalid or s_axil_rvalid) begin
     if (monitors_on && !rst_n && !rst_level && rst_change_time < $realtime && handshake_outputs() != '0)
       fail($sformatf("ready or valid output rose while rst_n was low (0x%04h)", handshake_outputs()));
+  end
+
+  always @(gain_data[0] or gain_data[1] or gain_data[2] or gain_data[3]) begin
+    for (int p = 0; p < 4; p++)
+      if (monitors_on && !rst_n && !rst_level && rst_change_time < $realtime && gain_data[p] != UNITY_GAINS)
+        fail($sformatf("gain%0d_data changed to 0x%012h while rst_n was low", p, gain_data[p]));
   end
 
   // ==========================================================================
