@@ -70,9 +70,9 @@
       "+test=axil",
       "+test=tables",
       "+test=commit",
-      "+test=phase",
       "+test=resets",
       "+test=reset_min",
+      "+test=gain_reset",
       "+test=blanking",
       "+test=mbist",
       "+test=mbist_fault +mem_fault=u_stats2.u_bank5",

@@ -2610,6 +2610,108 @@ module awb_top_tb;
   endtask
 
   // ==========================================================================
+  // Test: gain_reset
+  // ==========================================================================
+  // Four lines of four beats from F_ONE_A with MIN_SUM 1, served alone after a
+  // reset that is aligned to cfg_clk, so that the gain pulse comes a fixed
+  // number of cycles after the last beat.
+  localparam int GAIN_RESET_LINES = 4;
+  localparam int GAIN_RESET_BEATS = 4;
+  localparam int GAIN_RESET_LIMIT = 40000;   // last beat to pulse
+  localparam int GAIN_RESET_AFTER = 64;      // watched after rst_n rises
+
+  bit          gain_watch      = 1'b0;
+  logic [47:0] gain_watch_held = '0;
+
+  always @(gain_data[0] or gain_valid[0]) begin
+    if (gain_watch) begin
+      if (gain_data[0] != gain_watch_held && gain_data[0] != UNITY_GAINS)
+        fail($sformatf("gain0_data 0x%012h after rst_n fell, held 0x%012h", gain_data[0], gain_watch_held));
+      if (gain_valid[0])
+        fail($sformatf("gain0_valid high %s", rst_n ? "after the reset" : "with rst_n low"));
+    end
+  end
+
+  // Returns the last beat's distance from the release of rst_n
+  task automatic gain_reset_frame(output longint frame_end);
+    cfg_step();
+    pulse_rst(RESET_CYCLES);
+    wait_ready();
+    write_reg(REG_MIN_SUM, 32'd1);
+    set_shadow(0, GAIN_RESET_LINES - 1, 32, 8, 16, 4032, 264, 264);
+    commit(0);
+    release_hold();
+    for (int line = 0; line < GAIN_RESET_LINES; line++)
+      for (int k = 0; k < GAIN_RESET_BEATS; k++)
+        send_beat(0, frame_mem[F_ONE_A * FRAME_BEATS + line * LINE_BEATS + k], line == 0 && k == 0,
+                  k == GAIN_RESET_BEATS - 1);
+    frame_end = last_accept[0] - rst_rise_cycle;
+  endtask
+
+  task automatic gain_reset_reference(output longint frame_end, output longint distance);
+    gain_reset_frame(frame_end);
+    expect_index = 0;
+    do
+      @(negedge clk);
+    while (!gain_valid[0] && cycle - last_accept[0] < GAIN_RESET_LIMIT);
+    distance = cycle - last_accept[0];
+    check(gain_valid[0] && gain_data[0] == expect_mem[0][47:0] && gain_data[0] != UNITY_GAINS,
+          $sformatf("reference: gain0 pulse %b 0x%012h after %0d cycles, expected 0x%012h",
+                    gain_valid[0], gain_data[0], distance, expect_mem[0][47:0]));
+    core_step();
+    check_expect_done();
+  endtask
+
+  task automatic test_gain_reset();
+    real    fall_point [3];
+    longint reference_end;
+    longint distance;
+    longint frame_end;
+    longint repeat_distance;
+    longint pulse_cycle;
+    int     pulses;
+
+    fall_point = '{0.1, 0.5, 0.9};
+    load_expect("gain_reset");
+    load_tables();
+
+    note("reference frame after a reset");
+    gain_reset_reference(reference_end, distance);
+    note($sformatf("gain0 pulse 0x%012h %0d cycles after the last beat", last_gain[0], distance));
+
+    for (int lead = 1; lead <= 2; lead++) begin
+      foreach (fall_point[i]) begin
+        note($sformatf("rst_n falls %.1f cycles before the pulse edge", lead - fall_point[i]));
+        gain_reset_frame(frame_end);
+        if (frame_end != reference_end) begin
+          fail($sformatf("setup: last beat %0d cycles after the release, reference %0d", frame_end, reference_end));
+          continue;
+        end
+        pulse_cycle = last_accept[0] + distance;
+        while (cycle < pulse_cycle - lead)
+          @(posedge clk);
+        #(fall_point[i] * period_ns);
+        pulses = gain_pulses[0];
+        gain_watch_held = gain_data[0];
+        rst_n = 1'b0;
+        gain_watch = 1'b1;
+        #(RESET_CYCLES * period_ns);
+        rst_n = 1'b1;
+        core_step(GAIN_RESET_AFTER);
+        gain_watch = 1'b0;
+        check(gain_pulses[0] == pulses && gain_data[0] == UNITY_GAINS,
+              $sformatf("gain0 after the reset: %0d pulses, 0x%012h", gain_pulses[0] - pulses, gain_data[0]));
+      end
+    end
+
+    note("reference again after the trials");
+    gain_reset_reference(frame_end, repeat_distance);
+    check(frame_end == reference_end && repeat_distance == distance,
+          $sformatf("reference again: last beat at %0d, pulse after %0d cycles (first %0d and %0d)",
+                    frame_end, repeat_distance, reference_end, distance));
+  endtask
+
+  // ==========================================================================
   // Test: wrap
   // ==========================================================================
   task automatic test_wrap();
@@ -2652,9 +2754,9 @@ module awb_top_tb;
       "commit":      return 900000;
       "reset_min":   return 400000;
       "axil":        return 60000;
-      "phase":       return 20000;
       "mbist":       return 150000;
       "mbist_fault": return 60000;
+      "gain_reset":  return 200000;
       default:       return 150000;
     endcase
   endfunction
@@ -2669,16 +2771,17 @@ module awb_top_tb;
         test_commit();
         test_probe();
       end
-      "phase":       test_phase();
       "resets": begin
         test_resets();
         test_reset_assertion();
+        test_phase();
       end
       "reset_min":   test_reset_min();
       "blanking":    test_blanking();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
       "wrap":        test_wrap();
+      "gain_reset":  test_gain_reset();
       default:       fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -38,6 +38,8 @@ WRAP = Config(last_line=15, x_split=32, y_split=8, u_offset=8, v_offset=8)
 COMMIT_A = Config(last_line=15, x_split=32, y_split=16)
 COMMIT_B = Config(last_line=11, x_split=32, y_split=16, dark=200, u_offset=272, v_offset=252)
 COMMIT_C = Config(last_line=15, x_split=32, y_split=16, clip=3000, u_offset=244, v_offset=284)
+GAIN_RESET = Config(last_line=3, x_split=32, y_split=8)
+GAIN_RESET_BEATS = 4
 DARK_PIXEL = (5, 6, 7)
 
 
@@ -440,6 +442,21 @@ def case_wrap(library):
     return top.results
 
 
+def case_gain_reset(library):
+    """Four lines of four beats from F_ONE_A, MIN_SUM 1, one result after each reset."""
+    top = Top(library, min_sum=1)
+    part = top.parts[0]
+    beats = library[F_ONE_A]
+    for line in range(GAIN_RESET.last_line + 1):
+        for k in range(GAIN_RESET_BEATS):
+            part.beat(beats[line * LINE_BEATS + k], int(line == 0 and k == 0),
+                      int(k == GAIN_RESET_BEATS - 1), GAIN_RESET)
+    result = top.search(0)
+    assert [zone.qualifies for zone in result.zones] == [True, False, False, False]
+    assert top.results[0][1] != 0x100010001000, "the result does not differ from the reset value"
+    return top.results
+
+
 def probe_bias(library, round_index):
     """Negated response of a probe round's common pixels, so that every score there is 0."""
     cfg = PROBE_CONFIGS[round_index][0]
@@ -539,7 +556,7 @@ def main():
 
     cases = {"workload": case_workload, "tables": case_tables, "commit": case_commit,
              "resets": case_resets, "blanking": case_blanking, "wrap": case_wrap,
-             "probe": case_probe}
+             "probe": case_probe, "gain_reset": case_gain_reset}
     for name, case in cases.items():
         results = case(library)
         write_gains(name, results)
