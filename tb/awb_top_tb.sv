@@ -2561,6 +2561,23 @@ module awb_top_tb;
     tap_reset_tms();
     tap_check_idcode();
 
+    // A controller that skips words still passes on zeros, which is all that
+    // the bank clear leaves, so the macros carry data into the run.
+    note("a table word in each RAM and a frame's counts in every partition before the run");
+    for (int k = 0; k < 4; k++)
+      write_reg(FILTER_BASE + 16'(16 * 200 + 4 * k), filter_mem[800 + k]);
+    write_reg(BIAS_BASE + 16'(8 * 100), bias_mem[200]);
+    write_reg(BIAS_BASE + 16'(8 * 100 + 4), bias_mem[201]);
+    check_filter_word(200, filter_mem[800], filter_mem[801], filter_mem[802], filter_mem[803]);
+    expect_reg(BIAS_BASE + 16'(8 * 100 + 4), bias_mem[201]);
+    for (int p = 0; p < 4; p++) begin
+      config_small(p);
+      start_frame(p, F_BLANK0 + p);
+    end
+    wait_streams();
+    core_step(20);
+    expect_reg(REG_STATUS, 32'hF3);
+
     note("full run, tables refused while it runs");
     fork
       mbist_full_run('0);
@@ -2602,11 +2619,58 @@ module awb_top_tb;
     expect_reg(REG_STATUS, 32'h3);
   endtask
 
+  // rst_n falls 1 ns after tck edge E0 + lead, E0 being the first edge that
+  // sees the synchronized done (the third after bist_done rises), and
+  // MBIST_STATUS is captured at E4. Done falls before E1 + lead, so the
+  // capture reads done 0 for lead 0 and the finished run's fail bits for the
+  // others.
+  task automatic status_across_reset(input logic [37:0] fails, input int lead);
+    logic [63:0] captured;
+    logic [38:0] status;
+
+    mbist_active = 1'b1;
+    mbist_request(1'b1);
+    tap_ir_load(IR_MBIST_STATUS);
+    check(!bist_done, $sformatf("setup: bist_done high before the lead %0d capture", lead));
+    @(posedge bist_done);
+    fork
+      begin
+        repeat (4) @(posedge tck);
+        tap_scan_dr(39, 64'h0, captured);
+      end
+      begin
+        repeat (3 + lead) @(posedge tck);
+        #(1.0);
+        pulse_rst(RESET_CYCLES);
+      end
+    join
+    if (lead == 0)
+      check(captured[38:0] == 39'd0,
+            $sformatf("MBIST_STATUS 0x%010h at E4, rst_n after E0", captured[38:0]));
+    else
+      check(captured[38:0] == {fails, 1'b1},
+            $sformatf("MBIST_STATUS 0x%010h at E4, rst_n after E%0d, expected 0x%010h", captured[38:0],
+                      lead, {fails, 1'b1}));
+
+    // the request is still set, so a new run follows the reset
+    mbist_wait_done(status);
+    check(status == {fails, 1'b1}, $sformatf("MBIST_STATUS 0x%010h after the run that followed rst_n", status));
+    mbist_request(1'b0);
+    core_step(10);
+  endtask
+
   task automatic test_mbist_fault();
     logic [37:0] fails;
     fails = expected_fails(mem_fault);
     check(fails != 0, $sformatf("+mem_fault=%s names no macro", mem_fault));
     mbist_full_run(fails);
+
+    note("rst_n across the tck edges that sample and take the fail bits");
+    for (int lead = 0; lead < 4; lead++)
+      status_across_reset(fails, lead);
+    mbist_active = 1'b0;
+    pulse_rst(RESET_CYCLES);
+    wait_ready();
   endtask
 
   // ==========================================================================
@@ -2755,7 +2819,7 @@ module awb_top_tb;
       "reset_min":   return 400000;
       "axil":        return 60000;
       "mbist":       return 150000;
-      "mbist_fault": return 60000;
+      "mbist_fault": return 120000;
       "gain_reset":  return 200000;
       default:       return 150000;
     endcase
