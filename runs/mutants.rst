@@ -65,3 +65,73 @@ RAM enable, and two reset terms whose effect the bank clear or the next
 start erases. Both draws sit exactly at the bar of 26, so a new draw can
 fall below it. Gate-level simulation has not been run on the placed
 netlists.
+
+4. Top survivors at 34dd5e7
+===========================
+
+The top was run again with ``signoff run signoff/awb_top.toml -j 3 --only
+mutants`` on the RTL of 34dd5e7, where the gain ports are gated with
+``rst_n``, first with the bench of 3d8af9f and then with that of 8909b71.
+The default draw gave the figures below.
+
+========================  ==============  ==============
+Item                      bench 3d8af9f   bench 8909b71
+========================  ==============  ==============
+Mutants caught, all       26 of 30        26 of 30
+Mutants caught, control   16 of 20        18 of 20
+Verdict of the group      pass            pass
+========================  ==============  ==============
+
+Mutant 93 inverts ``address == LAST_ADDR`` in ``end_of_element`` of
+partition 2's MBIST controller, so every ascending March element stops
+after address 0. The run still passed, because after the bank clear every
+word already holds the zeros that the skipped writes would leave. The
+``mbist`` run now writes a table word into each table RAM and streams a
+frame into every partition before its full run, and the mutant fails it::
+
+   ERROR at 8890.1 ns, cycle 10011: MBIST fail bits 0x0000ff0000, expected 0x0000000000
+
+Mutant 95 holds ``status_wait == 2'd0`` at 1, so the fail bits are sampled
+again on every ``tck`` edge until they are taken. The ``mbist_fault`` runs
+now assert ``rst_n`` 1 ns after each of the ``tck`` edges E0 to E3, E0
+being the first edge that sees the synchronized done, and capture
+MBIST_STATUS at E4. With ``rst_n`` after E1 the core reset clears done and
+the fail bits before E2 while done is still seen at E3, and the mutant
+reports a finished run with no fail bit::
+
+   ERROR at 15590.1 ns, cycle 17556: MBIST_STATUS 0x0000000001 at E4, rst_n after E1, expected 0x0000400001
+
+The six survivors that remain change nothing that the ports show, for the
+reasons listed below.
+
+======  ==================================================  ==================================================
+Mutant  Change                                              Reason
+======  ==================================================  ==================================================
+0       ``awb_mbist.sv:65``, ``start_q`` of partition 2's   Partition 2's run starts one cycle later.
+        controller inverted                                 ``bist_done`` is the AND of all five controllers,
+                                                            and the top's run over its 256-word macros ends
+                                                            about 1,300 cycles after the partitions'.
+6       ``awb_fft2d.sv:202``, bit 1 of                      The changed count runs 0, 3, 6, 5, 4, 7, 10, 9, 8
+        ``drain_count + 4'd1`` inverted                     and reaches 8 in the same eight steps. It is read
+                                                            only by the comparisons with 8, so the mutant is
+                                                            equivalent, but the proof did not finish.
+22      ``awb_sram_256x64.sv:24``, ``bist_we | bist_re``    FFT buffer 3 is also read on the MBIST cycles
+        stuck at 1 in ``mem_ce``                            without an operation, at the address of the last
+                                                            one. No compare takes those reads, and the first
+                                                            functional read replaces the data.
+28      ``awb_mbist.sv:53``, ``element != 3'd0`` stuck at   Element 0 of partition 2 writes every word twice,
+        1 in ``two_ops``                                    which lengthens its run by 128 cycles. The top's
+                                                            run hides it as for mutant 0.
+90      ``awb_hist_bank.sv:52``, reset of ``update_valid``  ``update_valid`` follows ``req_valid``, which is
+        in partition 2, bank 3, lost                        reset, so it is 0 from the second reset edge. A
+                                                            write that it lets through on the first edge is
+                                                            wiped by the bank clear after the release. Only
+                                                            a reset shorter than the minimum of 4 core cycles
+                                                            could leave a trace.
+91      ``awb_hist_load.sv:44``, reset of ``read_count``    The count advances only while a read runs, and
+        lost                                                every start clears it before the first read. A
+                                                            stale count drives ``hist_rd_addr`` only while
+                                                            ``hist_rd_en`` is low.
+======  ==================================================  ==================================================
+
+The draw with ``--seed 2`` and the partition's mutants were not run again.
