@@ -1960,7 +1960,8 @@ module awb_top_tb;
       access_at_release(variant);
 
       note("release in a cycle with cfg_phase at variant[0], early or late in it");
-      core_step();
+      rst_n = 1'b0;
+      core_step(RESET_CYCLES);
       while (cfg_phase != variant[0])
         core_step();
       #(variant[1] ? (0.55 * period_ns) : (0.1 * period_ns));
