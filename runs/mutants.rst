@@ -135,3 +135,76 @@ Mutant  Change                                              Reason
 ======  ==================================================  ==================================================
 
 The draw with ``--seed 2`` and the partition's mutants were not run again.
+
+5. Partition survivors at 7102547
+=================================
+
+The partition was run again with ``signoff run signoff/awb_stats.toml -j 3
+--only mutants`` on commit 7102547, whose partition RTL and bench are the
+same as at ffafe6a. The default draw gave the figures below.
+
+========================  ==============
+Item                      awb_stats
+========================  ==============
+Mutants caught, all       27 of 30
+Mutants caught, control   20 of 20
+Verdict of the group      pass
+========================  ==============
+
+The three survivors all come from the draw over all modules::
+
+   note: survivor 11 (all): rtl/awb_regfile_128x64.sv:30: u_bank2.ren stuck at 1 in 'bist_active ? bist_re : ren', in the logic of u_bank2.mem_ren
+   note: survivor 15 (all): rtl/awb_hist_bank.sv:52: u_arb.rst_n stuck at 1 in '!rst_n', in the logic of u_hist6.update_valid
+   note: survivor 28 (all): rtl/awb_stats_ctrl.sv:242: u_ctrl.read_q stuck at 1 in 'read_q & (read_zone_q == 2'(k >> 1))', in the logic of u_ctrl.read_en
+
+The eleven bench runs were repeated on the mutated RTL with every output
+printed in every cycle and compared with the same runs without a mutant.
+Mutant 15 changed no output in any cycle. Mutants 11 and 28 changed
+``hist_rd_data`` alone, in 35,505 and 48,699 of the runs' 304,555 cycles,
+and never in a cycle in which ``hist_rd_valid`` is high. The Aoraki-AWB
+Interface, section 8.2, gives ``hist_rd_data`` a value only in those
+cycles, and the top's histogram load takes it only then. Without a mutant
+the port already changes in 3,034 of the 4,236 cycles of the workload run
+in which ``hist_rd_valid`` is low, with the pixel updates' reads and with
+``hist_rd_zone``. The bench therefore checks no value there, and no test
+was added.
+
+With the reset shortened to a single clock edge in a copy of the bench,
+half the minimum that the partition sees, mutant 15 fails the ``resets``
+run::
+
+   ERROR resets cycle 16274: zone 3 addr 0 read 00000000000000000000000000010001, expected 00000000000000000000000000000000
+
+The reasons for each survivor are listed below.
+
+======  ==================================================  ==================================================
+Mutant  Change                                              Reason
+======  ==================================================  ==================================================
+11      ``awb_regfile_128x64.sv:30``, functional read       Bank 2 (zone 1, bank 0) is read in every cycle
+        enable of bank 2 stuck at 1 in ``mem_ren``          outside MBIST, at the pixel update address or at
+                                                            the registered ``hist_rd_addr``. An update and a
+                                                            read-out take the data only in the cycle after
+                                                            their own read, which is made anyway. The extra
+                                                            reads reach ``hist_rd_data`` only while
+                                                            ``hist_rd_valid`` is low, and reads change no
+                                                            stored word.
+15      ``awb_hist_bank.sv:52``, reset of ``update_valid``  ``update_valid`` follows ``req_valid``, which is
+        in bank 6 lost                                      reset, so it is 0 from the second reset edge. The
+                                                            write that it lets through on that edge takes
+                                                            the place of the wipe of address 0, and the bank
+                                                            clear after the release wipes every address. The
+                                                            minimum ``rst_n`` of 4 core cycles gives the
+                                                            partition at least 2 reset edges. With a single
+                                                            edge the write falls in the first cycle of the
+                                                            clear, so address 0 of zone 3 is never wiped.
+28      ``awb_stats_ctrl.sv:242``, ``read_q`` stuck at 1    Bank 1 (zone 0, bank 1) is read at the registered
+        in ``read_en[1]``                                   ``hist_rd_addr`` in every cycle in which the
+                                                            registered ``hist_rd_zone`` is 0. As for mutant
+                                                            11, the extra reads reach ``hist_rd_data`` only
+                                                            while ``hist_rd_valid`` is low. The zero written
+                                                            behind a read and ``data_zero`` still follow the
+                                                            real ``read_q``.
+======  ==================================================  ==================================================
+
+The draw with ``--seed 2`` was not run. The comparison of outputs was made
+outside the repository and is not part of the bench.

@@ -139,6 +139,7 @@ flat timing, trial n    both       c0007b0  sign-off    -10.1     -11       +1.3
 level checks, trial n   both       c0007b0  sign-off    n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
 route, release 1.4      awb_top    f9f96e8  route       n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
 mutants, gated gains    awb_top    8909b71  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
+mutants, partition      awb_stats  7102547  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that
