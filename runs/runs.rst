@@ -140,6 +140,11 @@ level checks, trial n   both       c0007b0  sign-off    n/a       n/a       n/a 
 route, release 1.4      awb_top    f9f96e8  route       n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
 mutants, gated gains    awb_top    8909b71  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 mutants, partition      awb_stats  7102547  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
+route, release 1.7      awb_top    8515cc6  route       n/a       n/a       n/a     575       854  75,962  release_1.7.rst
+sign-off, rel. 1.8      awb_stats  ffafe6a  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.8.rst
+place, release 1.8      awb_top    ffafe6a  placement   -131.5    -2,458    n/a     n/a       n/a  75,962  release_1.8.rst
+global rt., rel. 1.8    awb_top    ffafe6a  global rt.  -150.7    -11,507   n/a     0         n/a  75,962  release_1.8.rst
+round, release 1.8      awb_top    ffafe6a  round       -102.6    n/a       +4.4    0         0    75,962  release_1.8.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -1,0 +1,116 @@
+=======================
+Aoraki-AWB release 1.8
+=======================
+
+1. The run
+==========
+
+Release 1.8 lays out the repaired RTL of 65a8fc0 together with the gain
+ports gated with ``rst_n`` (34dd5e7). It was built from a clone of the
+repository, with ``build/`` linked to a new folder, started at 14:14 on
+2026-12-30 (twelve threads):
+
+::
+
+    git clone <repository> <clone>
+    ln -s <new folder> <clone>/build
+    cd <clone>
+    make final-top NUM_CORES=12
+
+The partition's folders (``build/awb_stats``, ``build/macros``) were
+copied from release 1.7's build, whose partition files are the same. Their
+content stamps matched, so no partition stage ran; only the partition's
+timing views were written again, because ``flow/common/abstract.tcl`` is
+judged by date. The top started from synthesis:
+
+=========== ======= ============================================================
+Start       Commit  End
+=========== ======= ============================================================
+14:14       34dd5e7 FLW-0943 after global placement: ``gain_branch.tcl``
+                    found no register behind any gain port, because the walk
+                    from each gate back to ``rst_n`` allowed four cells and
+                    timing-driven placement had buffered ``rst_n`` deeper;
+                    fixed in ffafe6a (twelve cells)
+14:37       ffafe6a synthesis kept; floorplan 14:40, placement 15:13, tree
+                    stage 16:38, global route 16:59, detailed route 18:15,
+                    last-violation round 19:15; the final stage was running
+                    when this record was written
+=========== ======= ============================================================
+
+``make signoff-stats NUM_CORES=3 SIGNOFF_FLAGS=--record`` ran in the same
+clone at ffafe6a during the top's tree stage: ``SIGNOFF PASS awb_stats: 28
+passed`` (setup +4.5 ps at SS, hold +10.4 ps at FF, power 14.95 mW, mutants
+27 of 30 and 20 of 20), the figures of ``runs/signoff.csv`` unchanged.
+
+2. Gain regions
+===============
+
+The port buffer, the gate with ``rst_n``, the inverter and the branch
+buffers of each gain port now join their register's gain region
+(``flow/awb_top/gain_branch.tcl``):
+
+::
+
+    [INFO FLW-0944] gain_branch: 196 gain ports (64 tied off), 241 branch
+      buffers, 368 nets held to their port, 609 cells added to the gain regions
+    [INFO FLW-0945] gain_branch: 7 ports without a register within four
+      cells: gain0_valid gain1_valid gain2_valid {gain3_data[37]}
+      {gain3_data[40]} {gain3_data[41]} {gain3_data[43]}
+
+The highest cell utilization of the south margin (y below 6.5 um) in 4 um
+columns, read with the same script on each database, is listed below.
+
+============== =============================== ===============================
+Pipe           Release 1.7, global route       Release 1.8, placement
+============== =============================== ===============================
+0              0.79 (x 116 um)                 0.37 (x 92 um)
+1              0.89 (x 172 um)                 0.50 (x 168 um)
+2              0.91 (x 196 um)                 0.64 (x 200 um)
+3              0.80 (x 252 um)                 0.67 (x 256 um)
+============== =============================== ===============================
+
+The three valid ports and the four ``gain3_data`` bits in FLW-0945 are
+not held to their port, so a repair may put cells on their path.
+
+3. Stages
+=========
+
+The stages' figures against release 1.7, at SS with the functional SDC,
+are listed below.
+
+============================ ======================= ==========================
+Item                         Release 1.7 (8515cc6)   Release 1.8 (ffafe6a)
+============================ ======================= ==========================
+Placement WNS, ideal clocks  -19.9 ps, TNS -0.05 ns  -131.5 ps, TNS -2.46 ns
+Tree stage WNS               -171.3 ps, TNS -11.5 ns -151.5 ps, TNS -3.74 ns
+Global route overflow        575                     0
+Global route WNS             not read                -150.7 ps, TNS -11.5 ns
+Detailed route               stalled at 854          0 violations after 76
+                             violations (record)     minutes
+Round, func core at SS       not reached             -173.8 ps before, -167.9
+                                                     ps after repair
+Round, func edge at SS       not reached             -119.0 ps before, -102.6
+                                                     ps after repair
+Round, hold at FF            not reached             -63.8 ps before, +4.4 ps
+============================ ======================= ==========================
+
+The placement's worst paths lie in ``u_search.u_peak``, whose cells were
+split between the north of the die (45 cells at y 160 to 200 um) and the
+gain box in the south-east (117 cells at y 0 to 80 um), so the score
+compare crosses the die twice (``peak_bin[0]`` to ``peak_score[12]``,
+-131.5 ps). In release 1.7 most of the unit lay at y 80 to 120 um. The
+cause was not read further. After global routing the worst path runs from
+``u_search.u_hist_load.second`` to ``u_search.u_fft2d.buf_wdata[101]``
+(-150.7 ps): its launch clock arrives 117 ps after the capture clock on
+the gated engine tree, and the hold repair of the tree stage put two
+HB4xp67 cells of about 150 ps each on it. The final stage's own IR
+estimate printed a worst drop of 15.7 mV (2.49%), against a limit of 2.0%
+for the top's share; sign-off's figure was not yet read.
+
+4. Not run
+==========
+
+When this record was written, the final stage, the top's sign-off and the
+netlist scripts (flat timing, chain lists, scan shift, reset, TAP and
+MBIST simulations, TAP list, level checks, scan isolation) had not run on
+this build, so the release has no top sign-off figures yet.

@@ -17,25 +17,45 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Release 1.3 is the layout that `make
-signoff` built from a clean clone at cfcb7e5, with `build/` linked to a
-new, empty folder (`runs/release_1.3.rst`; its stages and sign-off are in
-section 6 of `runs/awb_top_eleventh_pass.rst`, its figures in
-`runs/signoff.csv`). The figures below are that build's unless a row names
-another run; the run of each figure is in `runs/runs.rst`. The hand-off
-views and the figures of `doc/integration.rst` are release 1.3's (`make
-handoff` in its build, `runs/handoff_views.rst`, section 8). The files of
-this commit differ from cfcb7e5 in documents, in the TAP list's netlist
-hash and in the last-violation round (twelfth and thirteenth passes,
-below): with the defaults, `make signoff` here builds release 1.3's
-layout up to the route (release 1.4's route repeated it byte for byte)
-and then the round of b211dc9, which no run has signed off yet (release
-1.6, a clean clone of b211dc9, was running when this commit was made).
+The design is **not signed off**. The figures of this section come from
+commit 7bf5356 and the runs that each row names; `runs/runs.rst` lists
+every run.
+
+The RTL is no longer the frozen ae7ba3f. 65a8fc0 asserts the core reset
+synchronously on every clock, gates the ready and valid ports with
+`rst_n`, keeps the engine idle through table accesses and takes the MBIST
+fail bits only under a done seen after the sample; 34dd5e7 gates the gain
+ports to 1.0 with `rst_n` as well (Interface, sections 4 and 5). Every
+change has a bench run that failed before it and passes after it.
+
+No top layout of this RTL has been signed off yet:
+
+- Release 1.7 (a clean clone of 65a8fc0, moved to 8515cc6 after two flow
+  fixes) signed off the partition and stalled in the top's detailed route
+  at 854 violations, nearly all in the south margin under partition 2
+  (`runs/release_1.7.rst`).
+- Release 1.8 (ffafe6a, the gain ports' own cells kept inside their fenced
+  gain regions) routed the top with no violation and ran the
+  last-violation round, which left setup at about -103 ps at SS before its
+  final routing (`runs/release_1.8.rst`). Its final stage was running
+  when this commit was made; the top's sign-off, flat timing, the chain
+  lists, the scan, reset, TAP and MBIST netlist simulations, the TAP list
+  with `mbist_run_tck`, the level checks and the scan isolation proof have
+  not run on it, so none of their figures below is of this RTL.
+
+The top's figures below are still those of release 1.3, the layout that
+`make signoff` built from a clean clone at cfcb7e5 with the RTL of ae7ba3f
+(`runs/release_1.3.rst`; its stages and sign-off are in section 6 of
+`runs/awb_top_eleventh_pass.rst`, its figures in `runs/signoff.csv`),
+unless a row names another run. The hand-off views, the TAP list in
+`handoff/` and the figures of `doc/integration.rst` are also release
+1.3's (`runs/handoff_views.rst`, section 8), so they describe the RTL
+before the repairs.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
-  (setup +4.5 ps at SS, hold +10.4 ps at FF, as at ae7ba3f, where RTL is
-  frozen; `runs/rtl_freeze.rst`).
-- `awb_top`: `SIGNOFF OPEN` (not signed off), 26 checks passed; open
+  (setup +4.5 ps at SS, hold +10.4 ps at FF), on release 1.8's build at
+  ffafe6a (`make signoff-stats`), as in release 1.7 and at ae7ba3f.
+- `awb_top`, release 1.3: `SIGNOFF OPEN` (not signed off), 26 checks passed; open
   under their rows in `signoff/pending`: slack (setup -71.7 ps at func
   and mbist SS, 42 endpoints), clocks (core_clk port-register skew) and
   electrical (10 pins over the slew limit at SS). Placement, routing (0
@@ -103,8 +123,8 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.3 |
 | MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.3 |
 
-What is closed: specification and reference models, RTL (frozen at
-ae7ba3f), both testbenches with their mutant and coverage bars, constraints
+What is closed: specification and reference models, the RTL repairs of
+65a8fc0 and 34dd5e7 with their bench runs, both testbenches with their mutant and coverage bars, constraints
 for `func`, `shift` and `mbist` at both levels, the partition through
 sign-off, and for the top: the floorplan from the data flow, the repair
 after global routing and the last-violation round inside `make
@@ -114,7 +134,9 @@ the grid, DRC, LVS, gatesim, equivalence, flat-timing constraints without
 warnings, the gain port-register spreads, the TAP and MBIST netlist
 simulations, the chain and TAP instruction lists in `handoff/`, `make
 handoff` for the views, and `make signoff` runs from a clean checkout
-(releases 1.0 to 1.3).
+(releases 1.0 to 1.3). Every item of the top in this list was closed on
+release 1.3, before the RTL repairs, and stands open again until release
+1.8 or a later layout has been signed off.
 
 The twelfth pass (`runs/awb_top_twelfth_pass.rst`) found that flat
 timing reads the port budgets from a reference 52.1 ps earlier than the
@@ -153,13 +175,14 @@ which also lowers the round's slew target to 280 ps for the pin that
 sign-off reads 34 ps slower than the round. At that target the round's
 slew sizing stopped on trial o, at the first register among the drivers
 (a lookup by name that the brackets of register names defeat); b211dc9
-fixes it, and release 1.6 (a clean clone of b211dc9, started at 20:34 on
-2026-12-29) judges it. Releases 1.4 (f9f96e8) and 1.5 (e609ba9) were
-stopped before their sign-off when the round changed, and have no
-sign-off figures (record sections 6 and 7).
+fixes it. Releases 1.4 (f9f96e8) and 1.5 (e609ba9) were stopped before
+their sign-off when the round changed, and release 1.6 (a clean clone of
+b211dc9) was lost with the machine it ran on; none has sign-off figures
+(record sections 6 and 7). Release 1.8 is the first layout to run the
+round of b211dc9 to its end.
 
 What is open stands in `signoff/pending` with release 1.3's figures, its
-causes and its attempts, and in sections 4 to 7 and 9 of the
+causes and its attempts (release 1.8's round figures are in its record), and in sections 4 to 7 and 9 of the
 eleventh-pass record: setup at SS (42 endpoints), led by the gain
 strobes' crossing into `u_axil_regs.gain_count`, whose launch register
 sits on the late gain branch; the core_clk port-register skew (the gain1
