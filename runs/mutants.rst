@@ -71,11 +71,11 @@ netlists.
 
 The top was run again with ``signoff run signoff/awb_top.toml -j 3 --only
 mutants`` on the RTL of 34dd5e7, where the gain ports are gated with
-``rst_n``, first with the bench of 3d8af9f and then with that of 8909b71.
+``rst_n``, first with the bench of 8e0d445 and then with that of d6d2f0d.
 The default draw gave the figures below.
 
 ========================  ==============  ==============
-Item                      bench 3d8af9f   bench 8909b71
+Item                      bench 8e0d445   bench d6d2f0d
 ========================  ==============  ==============
 Mutants caught, all       26 of 30        26 of 30
 Mutants caught, control   16 of 20        18 of 20

@@ -138,7 +138,7 @@ sign-off, trial n       awb_top    c0007b0  sign-off    -10.1     -11       +9.4
 flat timing, trial n    both       c0007b0  sign-off    -10.1     -11       +1.3    n/a       n/a  75,962  awb_top_thirteenth_pass.rst
 level checks, trial n   both       c0007b0  sign-off    n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
 route, release 1.4      awb_top    f9f96e8  route       n/a       n/a       n/a     n/a       n/a  75,962  awb_top_thirteenth_pass.rst
-mutants, gated gains    awb_top    8909b71  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
+mutants, gated gains    awb_top    d6d2f0d  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 mutants, partition      awb_stats  7102547  RTL         n/a       n/a       n/a     n/a       n/a  n/a     mutants.rst
 route, release 1.7      awb_top    8515cc6  route       n/a       n/a       n/a     575       854  75,962  release_1.7.rst
 sign-off, rel. 1.8      awb_stats  ffafe6a  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.8.rst

@@ -116,7 +116,7 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | Channels between partitions | <= 10 um | 9.864 to 9.912 um | `make check-floorplan-top` |
 | SRAM macros placed | 38 | 38 (32 in partitions, 6 at the top) | `make place-stats place-top` |
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `signoff run --only mutants` |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at 8909b71 (RTL of 34dd5e7) |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at d6d2f0d (RTL of 34dd5e7) |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
 | Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.3 |
 | Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.3 |
