@@ -9,7 +9,7 @@ filter by 2D FFT, adds a bias map, finds the gray point and sends smoothed
 gains per pipe. Configuration is over AXI4-Lite, and MBIST of all 38 SRAM
 macros runs through an IEEE 1149.1 TAP. The target is ASAP7 at 1.125 GHz.
 
-![awb_top of release 1.3, routed after the last-violation round (make signoff from a clean clone, files of cfcb7e5)](runs/awb_top_route.png)
+![awb_top of release 1.8, routed after the last-violation round (make final-top at ffafe6a, make images in its build)](runs/awb_top_route.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
