@@ -128,6 +128,7 @@ The hand-off views were written again from this build after its last
 steps (``make handoff NUM_CORES=4``, 9.8 minutes; run record "Hand-off
 views of the routed levels", section 8).
 
-``runs/awb_top_route.png`` is this build's routed top (``make images`` in
-the release clone); ``runs/awb_top_congestion.png`` and the placement
+``runs/awb_top_route.png`` was this build's routed top (``make images`` in
+the release clone) until release 1.8's replaced it;
+``runs/awb_top_congestion.png`` and the placement
 pictures were not written again from it when this record was committed.

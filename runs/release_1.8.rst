@@ -33,8 +33,7 @@ Start       Commit  End
                     fixed in ffafe6a (twelve cells)
 14:37       ffafe6a synthesis kept; floorplan 14:40, placement 15:13, tree
                     stage 16:38, global route 16:59, detailed route 18:15,
-                    last-violation round 19:15; the final stage was running
-                    when this record was written
+                    last-violation round 19:15, final stage 19:23
 =========== ======= ============================================================
 
 ``make signoff-stats NUM_CORES=3 SIGNOFF_FLAGS=--record`` ran in the same
@@ -107,10 +106,16 @@ HB4xp67 cells of about 150 ps each on it. The final stage's own IR
 estimate printed a worst drop of 15.7 mV (2.49%), against a limit of 2.0%
 for the top's share; sign-off's figure was not yet read.
 
+``runs/awb_top_route.png`` is this build's top after the round and the
+final stage (``make runs/awb_top_route.png`` in the release clone). The
+placement and congestion pictures were not written again from it.
+
 4. Not run
 ==========
 
-When this record was written, the final stage, the top's sign-off and the
-netlist scripts (flat timing, chain lists, scan shift, reset, TAP and
-MBIST simulations, TAP list, level checks, scan isolation) had not run on
-this build, so the release has no top sign-off figures yet.
+When this record was written, the top's sign-off was running (started at
+19:24 in the release clone, moved to 0dd3fc5, whose layout files are those
+of ffafe6a), and the netlist scripts (flat timing, chain lists, scan shift,
+reset, TAP and MBIST simulations, TAP list, level checks, scan isolation)
+had not run on this build, so the release has no top sign-off figures
+yet.
