@@ -110,12 +110,67 @@ for the top's share; sign-off's figure was not yet read.
 final stage (``make runs/awb_top_route.png`` in the release clone). The
 placement and congestion pictures were not written again from it.
 
-4. Not run
+4. Sign-off
+===========
+
+``make signoff-top NUM_CORES=8 SIGNOFF_FLAGS=--record`` started at 19:24
+in the release clone (moved to 0dd3fc5, whose layout files are those of
+ffafe6a, so no stage ran again). The items that had ended when this
+record was written are listed below.
+
+============ ================================================================
+Item         Result
+============ ================================================================
+slack        OPEN: setup -102.1 ps at func and mbist SS,
+             ``u_search.u_peak.peak_bin[0]`` to ``peak_score[10]``, 21 of
+             6,205 endpoints, TNS -0.97 ns; hold met at every corner
+             (+2.9 ps); output setup in shift -3.61 ns at SS on all 141
+             gated ports (below)
+electrical   OPEN: 7 / 3 / 1 pins over 320 ps at SS / TT / FF, worst
+             512.4 ps at ``clkbuf_leaf_145_clk_regs/A``
+clocks       FAIL only on its pending row: every clock item passed, the
+             core_clk port-register skew included, so the row was removed
+gatesim      FAIL: 0 of 24 items (below)
+ir           PASS
+routing,     PASS
+lvs, equiv,
+crossings,
+power, grid,
+bench,
+coverage,
+sdc
+============ ================================================================
+
+The shift failure came from the bound of ``rst_n`` to the gated ports,
+which added the functional output delays (360 and 890 ps) in every mode,
+while shift strobes the ports 4 ns before the scan_clk edge. c4e0948 adds
+the mode's own output delay; ``signoff run --only slack`` on this build
+with it leaves only the two functional setup items open.
+
+Every gate-level run stops at its first core edges on the partition's
+check ``ready_advances`` (``awb_stats.sv``, line 360):
+
+::
+
+    [0] %Error: awb_stats.sv:360: Assertion failed in
+    awb_top_tb.dut.u_u_stats0.ready_advances: 'assert' failed.
+
+The gate simulation starts its flops at random or all-one values. Since
+65a8fc0 the internal reset is asserted synchronously and reaches the
+registers only on the second core edge after ``rst_n`` falls, so in the
+first edges the partition sees its reset high over registers that were
+never reset. The ports stay closed, because ``pixN_tready`` is gated with
+``rst_n`` itself, and the RTL runs pass, since their registers start at
+zero. The item stands in ``signoff/pending``.
+
+5. Not run
 ==========
 
-When this record was written, the top's sign-off was running (started at
-19:24 in the release clone, moved to 0dd3fc5, whose layout files are those
-of ffafe6a), and the netlist scripts (flat timing, chain lists, scan shift,
-reset, TAP and MBIST simulations, TAP list, level checks, scan isolation)
-had not run on this build, so the release has no top sign-off figures
-yet.
+When this record was written, the sign-off's DRC, RTL comparison and
+mutant items had not ended, and flat timing, the chain lists, the scan
+shift simulation, the MBIST simulation, the TAP list, the level checks and
+the scan isolation proof had not run on this build. The reset four-state
+simulation passed at both levels (``RESET XSIM PASS``) and the TAP netlist
+simulation passed (56 checks over 1,732 tck and 38,966 core cycles, zero
+delay). The TAP list in ``handoff/``, with ``mbist_run_tck``, was not
+written again, so it is still release 1.3's.

@@ -35,13 +35,20 @@ No top layout of this RTL has been signed off yet:
   at 854 violations, nearly all in the south margin under partition 2
   (`runs/release_1.7.rst`).
 - Release 1.8 (ffafe6a, the gain ports' own cells kept inside their fenced
-  gain regions) routed the top with no violation and ran the
-  last-violation round, which left setup at about -103 ps at SS before its
-  final routing (`runs/release_1.8.rst`). Its final stage was running
-  when this commit was made; the top's sign-off, flat timing, the chain
-  lists, the scan, reset, TAP and MBIST netlist simulations, the TAP list
-  with `mbist_run_tck`, the level checks and the scan isolation proof have
-  not run on it, so none of their figures below is of this RTL.
+  gain regions) routed the top with no violation, ran the last-violation
+  round and its final stage (`runs/release_1.8.rst`). Its top sign-off
+  (`make signoff-top`) had reached these results when this commit was
+  made: setup -102.1 ps at func and mbist SS (21 endpoints, in
+  `u_search.u_peak`), hold met at every corner, 7 / 3 / 1 pins over the
+  slew limit at SS / TT / FF, and every gate-level run failing at power-up
+  on the partition's `ready_advances` check (record section 4); clocks,
+  IR drop, routing, LVS, equivalence, crossings, power, grid, bench,
+  coverage and the constraint checks passed; DRC, the RTL comparison and
+  mutants had not ended. Output setup in shift failed on the 141 gated
+  ports until c4e0948. The reset four-state simulation and the TAP netlist
+  simulation passed on it; flat timing, the chain lists, the scan and MBIST
+  simulations, the TAP list with `mbist_run_tck`, the level checks and the
+  scan isolation proof have not run on it.
 
 The top's figures below are still those of release 1.3, the layout that
 `make signoff` built from a clean clone at cfcb7e5 with the RTL of ae7ba3f
