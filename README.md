@@ -17,9 +17,10 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The figures of this section come from
-commit 7bf5356 and the runs that each row names; `runs/runs.rst` lists
-every run.
+The design is **not signed off**. Each figure of this section names the
+run that made it, and `runs/runs.rst` lists every run; release 1.8's
+layout was built from the files of ffafe6a, whose flow, RTL and
+constraints for the layout are those of this commit.
 
 The RTL is no longer the frozen ae7ba3f. 65a8fc0 asserts the core reset
 synchronously on every clock, gates the ready and valid ports with
