@@ -19,8 +19,9 @@ review table in `doc/design_review.rst`.
 
 The design is **not signed off**. Each figure of this section names the
 run that made it, and `runs/runs.rst` lists every run; release 1.8's
-layout was built from the files of ffafe6a, whose flow, RTL and
-constraints for the layout are those of this commit.
+layout was built from the files of ffafe6a. Of the files that the flow
+reads, only `constraints/awb_top/ports_reset.sdc` has changed since
+(c4e0948), and only for the shift mode, which the flow does not use.
 
 The RTL is no longer the frozen ae7ba3f. 65a8fc0 asserts the core reset
 synchronously on every clock, gates the ready and valid ports with
