@@ -167,10 +167,15 @@ zero. The item stands in ``signoff/pending``.
 ==========
 
 When this record was written, the sign-off's DRC, RTL comparison and
-mutant items had not ended, and flat timing, the chain lists, the scan
-shift simulation, the MBIST simulation, the TAP list, the level checks and
-the scan isolation proof had not run on this build. The reset four-state
+mutant items had not ended, and flat timing, the scan shift simulation,
+the level checks and the scan isolation proof had not run on this build.
+The reset four-state
 simulation passed at both levels (``RESET XSIM PASS``) and the TAP netlist
 simulation passed (56 checks over 1,732 tck and 38,966 core cycles, zero
-delay). The TAP list in ``handoff/``, with ``mbist_run_tck``, was not
-written again, so it is still release 1.3's.
+delay). The MBIST netlist simulation passed (86 and 29 checks, zero
+delay), and ``make tap-list`` and ``make chain-lists`` wrote the TAP list
+and the top's chain list in ``handoff/`` again from this build's netlists:
+``mbist_run_tck`` reads 121, as on release 1.3 (the list reports the first
+MBIST_STATUS capture that shows done, which the three later tck edges did
+not move), and the top's chains hold 61 lockup latches where release 1.3's
+held 63. The documents that give 63 were not changed.

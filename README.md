@@ -48,17 +48,19 @@ No top layout of this RTL has been signed off yet:
   coverage and the constraint checks passed; DRC, the RTL comparison and
   mutants had not ended. Output setup in shift failed on the 141 gated
   ports until c4e0948. The reset four-state simulation and the TAP netlist
-  simulation passed on it; flat timing, the chain lists, the scan and MBIST
-  simulations, the TAP list with `mbist_run_tck`, the level checks and the
-  scan isolation proof have not run on it.
+  simulation passed on it, and so did the MBIST netlist simulation, from
+  which `make tap-list` wrote the TAP list in `handoff/` again
+  (`mbist_run_tck` 121, as before) with the top's chain list (61 lockup
+  latches, where the documents still give release 1.3's 63); flat timing,
+  the scan shift simulation, the level checks and the scan isolation proof
+  have not run on it.
 
 The top's figures below are still those of release 1.3, the layout that
 `make signoff` built from a clean clone at cfcb7e5 with the RTL of ae7ba3f
 (`runs/release_1.3.rst`; its stages and sign-off are in section 6 of
 `runs/awb_top_eleventh_pass.rst`, its figures in `runs/signoff.csv`),
-unless a row names another run. The hand-off views, the TAP list in
-`handoff/` and the figures of `doc/integration.rst` are also release
-1.3's (`runs/handoff_views.rst`, section 8), so they describe the RTL
+unless a row names another run. The hand-off views and the figures of `doc/integration.rst` are also
+release 1.3's (`runs/handoff_views.rst`, section 8), so they describe the RTL
 before the repairs.
 
 - `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
