@@ -120,8 +120,19 @@ module awb_bank_arb (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+`ifndef SYNTHESIS
+    // Simulation only. Until the internal reset has been seen low at a clock
+    // edge, the registers hold their power-up values, so the check starts at
+    // that edge and is disabled while the reset stays low.
+    logic checks_on;
+    initial checks_on = 1'b0;
+    always @(posedge clk)
+        if (!rst_n)
+            checks_on <= 1'b1;
+
     // Two requests to one bank in a cycle would lose a count.
-    one_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
+    one_per_bank : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !(issue0 && issue1 && pair_target0 == pair_target1));
+`endif
 
 endmodule

@@ -356,8 +356,19 @@ module awb_stats (
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+`ifndef SYNTHESIS
+    // Simulation only. Until the internal reset has been seen low at a clock
+    // edge, the registers hold their power-up values, so the checks start at
+    // that edge and are disabled while the reset stays low.
+    logic checks_on;
+    initial checks_on = 1'b0;
+    always @(posedge clk)
+        if (!rst_n)
+            checks_on <= 1'b1;
+
     // A beat is accepted only in a cycle in which the input register moves on.
-    ready_advances : assert property (@(posedge clk) disable iff (!rst_n)
+    ready_advances : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         !pix_tready || advance);
+`endif
 
 endmodule
