@@ -101,6 +101,15 @@ export AWB_PORT_ADVANCE
 # SS -45.4 to -10.1 ps on release 1.3's route.
 AWB_DETOUR ?= 1
 export AWB_DETOUR
+# The peak search's last stage moved beside its score registers on the
+# routed database, ahead of the round (flow/awb_top/peak_gather.tcl): 1 on,
+# 0 off. AWB_GATHER_STAGE um is the longest wire from a driver to its loads
+# that the move leaves without repeaters. Release 1.8's placement split the
+# unit between the north and the south-east of the die, and sign-off read
+# setup -102.1 ps at SS from peak_bin[0] to peak_score[10] (record section 3).
+AWB_PEAK_GATHER ?= 1
+AWB_GATHER_STAGE ?= 75
+export AWB_PEAK_GATHER AWB_GATHER_STAGE
 
 .DEFAULT_GOAL := all
 
@@ -314,9 +323,11 @@ ECO_SESSIONS := func:core func:edge:slow func:edge:fast shift:core shift:edge:sl
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl flow/awb_top/port_advance.tcl flow/awb_top/detour.tcl,$(ECO_SESSIONS) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE) advance $(AWB_PORT_ADVANCE) detour $(AWB_DETOUR)))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl flow/awb_top/port_advance.tcl flow/awb_top/detour.tcl flow/awb_top/guides.tcl flow/awb_top/peak_gather.tcl,$(ECO_SESSIONS) gather $(AWB_PEAK_GATHER) $(AWB_GATHER_STAGE) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE) advance $(AWB_PORT_ADVANCE) detour $(AWB_DETOUR)))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
+	$(if $(filter 1,$(AWB_PEAK_GATHER)),$(call orfs_backend,top) RUN_SCRIPT=$(CURDIR)/flow/awb_top/peak_gather.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_gather ECO_DB=$(RESULTS_top)/5_route.odb run)
 	$(foreach session,$(ECO_SESSIONS),$(foreach step,extract repair,$(call orfs_backend,top) \
 	  RUN_SCRIPT=$(CURDIR)/flow/awb_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(session))_$(step) ECO_DB=$(RESULTS_top)/5_route.odb \
