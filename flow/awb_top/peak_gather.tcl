@@ -447,10 +447,11 @@ proc repeat_far_loads { net min_distance prefix } {
       }
       lassign $point px py
       set name ${prefix}_${::chains}_$k
-      insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
-        -location [list [expr { double($px) / $dbu }] [expr { double($py) / $dbu }]] \
-        -buffer_name $name -net_name ${name}_net
-      set pins [list [sta::find_pin $name/A]]
+      # The resizer appends a number to the name given.
+      set buffer [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
+                    -location [list [expr { double($px) / $dbu }] [expr { double($py) / $dbu }]] \
+                    -buffer_name $name -net_name ${name}_net]
+      set pins [list [sta::find_pin [get_full_name $buffer]/A]]
       incr inserted
     }
     utl::info FLW 1036 [format "peak_gather: %s, %d loads %.1f um from %s, %d repeaters" [$net getName] [llength $group] \
