@@ -348,6 +348,12 @@ proc path_samples { corners } {
   return [list $walked $samples]
 }
 
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+
 # The east channel between the RAM columns
 set channel_x [expr { round(315.0 * $dbu) }]
 set repeater_cell BUFx12f_ASAP7_75t_R
@@ -446,11 +452,21 @@ proc repeat_far_loads { net min_distance prefix } {
         }
       }
       lassign $point px py
+      if { $px < $::core_x0 || $px > $::core_x1 || $py < $::core_y0 || $py > $::core_y1 } {
+        utl::error FLW 1043 [format "peak_gather: repeater point (%.1f, %.1f) um of %s outside the core, driver at (%.1f, %.1f), loads at (%.1f, %.1f)" \
+          [expr { double($px) / $dbu }] [expr { double($py) / $dbu }] [$net getName] [expr { double($dx) / $dbu }] \
+          [expr { double($dy) / $dbu }] [expr { double($gx) / $dbu }] [expr { double($gy) / $dbu }]]
+      }
       set name ${prefix}_${::chains}_$k
       # The resizer appends a number to the name given.
-      set buffer [insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
-                    -location [list [expr { double($px) / $dbu }] [expr { double($py) / $dbu }]] \
-                    -buffer_name $name -net_name ${name}_net]
+      if { [catch { insert_buffer -buffer_cell $::repeater_cell -load_pins $pins \
+                      -location [list [expr { double($px) / $dbu }] [expr { double($py) / $dbu }]] \
+                      -buffer_name $name -net_name ${name}_net } buffer] } {
+        utl::warn FLW 1044 [format "peak_gather: no repeater %d of %s at (%.1f, %.1f) um, driver %s at (%.1f, %.1f): %s" \
+          $k [$net getName] [expr { double($px) / $dbu }] [expr { double($py) / $dbu }] [[$driver getInst] getName] \
+          [expr { double($dx) / $dbu }] [expr { double($dy) / $dbu }] $buffer]
+        break
+      }
       set pins [list [sta::find_pin [get_full_name $buffer]/A]]
       incr inserted
     }
