@@ -205,8 +205,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# The group keeps its shape at half scale around the anchor, and the
-# legalizer finds the free sites.
+# The group keeps its shape at half scale around the anchor, within 25 um
+# across and 12 um up or down, and the legalizer finds the free sites.
 set sum_x 0
 set sum_y 0
 foreach inst $moving {
@@ -220,7 +220,9 @@ set touched [dict create]
 foreach inst $moving {
   lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr { $anchor_x + ($x - $group_x) / 2 }] [expr { $anchor_y + ($y - $group_y) / 2 }]
+  set offset_x [expr { max(-25 * $dbu, min(25 * $dbu, ($x - $group_x) / 2)) }]
+  set offset_y [expr { max(-12 * $dbu, min(12 * $dbu, ($y - $group_y) / 2)) }]
+  $inst setLocation [expr { $anchor_x + $offset_x }] [expr { $anchor_y + $offset_y }]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
