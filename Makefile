@@ -530,6 +530,11 @@ mbist-sim: final-stats final-top
 mbist-sim-rtl:
 	MBIST_SIM_DIR=$(BUILD)/mbist_sim_rtl scripts/mbist_sim.sh --rtl
 
+# The top testbench on the RTL from random power-up states
+.PHONY: random-start
+random-start:
+	RANDOM_START_DIR=$(BUILD)/random_start RANDOM_START_JOBS=$(NUM_CORES) scripts/random_start_sim.sh
+
 tap-list: final-stats final-top
 	$(PYTHON_EXE) scripts/tap_list.py $(call relative,$(FINAL_top)) --partition $(call relative,$(FINAL_stats)) \
 	  --tap $(call relative,$(TAP_SIM)/tap_measured.txt) --mbist $(call relative,$(MBIST_SIM)/mbist_measured.txt) \

@@ -35,6 +35,7 @@ step() {
 step stats_function signoff run signoff/awb_stats.toml -j "$cores" --only lock,design,bench,coverage,mutants --out "$out/awb_stats_function"
 step top_function signoff run signoff/awb_top.toml -j "$cores" --only lock,design,bench,coverage,mutants --out "$out/awb_top_function"
 step mbist_rtl make mbist-sim-rtl
+step random_start make random-start NUM_CORES="$cores"
 
 # Partition through global placement
 step stats_place make ci-place NUM_CORES="$cores"

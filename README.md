@@ -130,6 +130,7 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | Mutants caught, top | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | `signoff run --only mutants` at d6d2f0d (RTL of 34dd5e7) |
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
 | Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.3 |
+| Resets from a random start, RTL | every run passes with assertions from time 0 | 16 of 16 seeds of `reset_min` pass at 26553fa (5 of 16 failed `ready_advances` at b0bb1bf) | `scripts/random_start_sim.sh`, in CI |
 | Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.3 |
 | TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.3 |
 | MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.3 |
@@ -213,7 +214,7 @@ The project needs these installed tools:
 | `signoff` | the project's sign-off command; only its `SIGNOFF PASS` counts as signed off |
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform) | floorplan, placement and the rest of the flow |
-| Verilator | testbenches (through `signoff`) |
+| Verilator | testbenches (through `signoff`), random-start RTL simulation |
 | Icarus Verilog | four-state reset simulation, scan shift simulation, TAP and MBIST netlist simulations |
 | Python 3 | reference models and case generators |
 | KLayout | layout pictures |
@@ -226,12 +227,14 @@ CI runs `.ci/run`, which installs the Debian packages it needs and runs
 
 `make test` runs `scripts/ci_test.sh`: `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the MBIST bench on the
-RTL (`make mbist-sim-rtl`), the partition through global and
-detailed placement with its failure checks (unconstrained endpoints,
-unmatched constraints, illegal macros, unconnected supplies), the floorplan
-and scan target check on the placed partition, `signoff run --early` on the
-placed partition and on the top's synthesized netlist. The last line is
-`N passed, M failed`.
+RTL (`make mbist-sim-rtl`), the top testbench's `reset_min` test on the RTL
+from 16 random power-up states with every assertion live from time 0 (`make
+random-start`, run record "Random-Start RTL Simulation"), the partition
+through global and detailed placement with its failure checks
+(unconstrained endpoints, unmatched constraints, illegal macros,
+unconnected supplies), the floorplan and scan target check on the placed
+partition, `signoff run --early` on the placed partition and on the top's
+synthesized netlist. The last line is `N passed, M failed`.
 
 ## Build
 
@@ -316,7 +319,7 @@ command is worked round otherwise, and no `tool:` row is open.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbenches, memory models, reset and scan simulation benches |
+| `tb/` | testbenches, memory and clock gate models, reset and scan simulation benches |
 | `model/` | bit-exact reference models in Python |
 | `tests/` | case generators, and generated cases in `tests/cases/` |
 | `constraints/` | SDC by level and mode, arranged by clock and interface |
