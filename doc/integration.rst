@@ -296,7 +296,7 @@ the master must be reset at the same time or discard it.
 9.1 Scan shift
 --------------
 
-The block has 32 scan chains of 282 to 283 registers, with 63 lockup
+The block has 32 scan chains of 282 to 283 registers, with 61 lockup
 latches where a chain changes between the ``core_clk`` and ``cfg_clk``
 branches and ahead of each partition chain. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``. Every scan flop has only an inverted

@@ -17,89 +17,58 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. Each figure of this section names the
-run that made it, and `runs/runs.rst` lists every run; release 1.8's
-layout was built from the files of ffafe6a. Of the files that the flow
-reads, only `constraints/awb_top/ports_reset.sdc` has changed since
-(c4e0948), and only for the shift mode, which the flow does not use.
+The design is **not signed off**. `runs/runs.rst` lists every run, and
+each figure here names the run that made it.
 
-The RTL is no longer the frozen ae7ba3f. 65a8fc0 asserts the core reset
-synchronously on every clock, gates the ready and valid ports with
-`rst_n`, keeps the engine idle through table accesses and takes the MBIST
-fail bits only under a done seen after the sample; 34dd5e7 gates the gain
-ports to 1.0 with `rst_n` as well (Interface, sections 4 and 5). Every
-change has a bench run that failed before it and passes after it.
+**RTL.** The RTL of d769040 is that of release 1.8 (34dd5e7) with the
+partition's two assertions held off until the internal reset has been
+seen low at a clock edge (26553fa, simulation-only text). Both levels'
+synthesized netlists of d769040 are byte-identical to release 1.8's
+(`make synth-stats synth-top` in the release 1.9 build). Every repair since
+the frozen ae7ba3f has a bench run that failed before it and passes after
+it (commit messages of 65a8fc0, 34dd5e7 and 26553fa; run record
+"Random-Start RTL Simulation").
 
-No top layout of this RTL has been signed off yet:
+**Last finished layout: release 1.8** (`make final-top` at ffafe6a, RTL
+of 34dd5e7; `runs/release_1.8.rst`). It is routed with no violation after
+the last-violation round. Its top sign-off (`make signoff-top`) was
+recorded part way:
 
-- Release 1.7 (a clean clone of 65a8fc0, moved to 8515cc6 after two flow
-  fixes) signed off the partition and stalled in the top's detailed route
-  at 854 violations, nearly all in the south margin under partition 2
-  (`runs/release_1.7.rst`).
-- Release 1.8 (ffafe6a, the gain ports' own cells kept inside their fenced
-  gain regions) routed the top with no violation, ran the last-violation
-  round and its final stage (`runs/release_1.8.rst`). Its top sign-off
-  (`make signoff-top`) had reached these results when this commit was
-  made: setup -102.1 ps at func and mbist SS (21 endpoints, in
-  `u_search.u_peak`), hold met at every corner, 7 / 3 / 1 pins over the
-  slew limit at SS / TT / FF, and every gate-level run failing at power-up
-  on the partition's `ready_advances` check (record section 4); clocks,
-  IR drop, routing, LVS, equivalence, crossings, power, grid, bench,
-  coverage and the constraint checks passed; DRC, the RTL comparison and
-  mutants had not ended. Output setup in shift failed on the 141 gated
-  ports until c4e0948. The reset four-state simulation and the TAP netlist
-  simulation passed on it, and so did the MBIST netlist simulation, from
-  which `make tap-list` wrote the TAP list in `handoff/` again
-  (`mbist_run_tck` 121, as before) with the top's chain list (61 lockup
-  latches, where the documents still give release 1.3's 63); flat timing,
-  the scan shift simulation, the level checks and the scan isolation proof
-  have not run on it.
+- open: setup -102.1 ps at func and mbist SS (21 endpoints, TNS
+  -0.97 ns, `u_search.u_peak.peak_bin[0]` to `peak_score[10]`); 7 / 3 / 1
+  pins over the slew limit at SS / TT / FF, worst 512.4 ps at
+  `clkbuf_leaf_145_clk_regs/A`; gate-level simulation 0 of 24 items, every
+  run stopped at power-up on the partition's `ready_advances`, which
+  26553fa has since held off;
+- passed: hold at every corner (+2.9 ps), clocks (the core_clk
+  port-register skew included), IR drop, routing, LVS, equivalence,
+  crossings, power, grid, bench, coverage, constraints; the reset
+  four-state, TAP and MBIST netlist simulations;
+- not ended or not run: DRC, the RTL comparison, mutants, flat timing,
+  the scan shift simulation, the level checks, the scan isolation proof.
 
-The top's figures below are still those of release 1.3, the layout that
-`make signoff` built from a clean clone at cfcb7e5 with the RTL of ae7ba3f
-(`runs/release_1.3.rst`; its stages and sign-off are in section 6 of
-`runs/awb_top_eleventh_pass.rst`, its figures in `runs/signoff.csv`),
-unless a row names another run. The hand-off views and the figures of `doc/integration.rst` are also
-release 1.3's (`runs/handoff_views.rst`, section 8), so they describe the RTL
-before the repairs.
+The TAP list and the top's chain list in `handoff/` are release 1.8's
+(`mbist_run_tck` 121, 61 lockup latches). The partition passes
+(`SIGNOFF PASS`, 28 checks, setup +4.5 ps at SS, hold +10.4 ps at FF;
+`make signoff-stats` in release 1.8's build). The hand-off views and the
+layout figures of `doc/integration.rst` and of the table below are still
+release 1.3's (`runs/release_1.3.rst`), a layout of the RTL before the
+repairs, unless a row names another run.
 
-- `awb_stats`: `SIGNOFF PASS`, 28 checks passed, the lock among them
-  (setup +4.5 ps at SS, hold +10.4 ps at FF), on release 1.8's build at
-  ffafe6a (`make signoff-stats`), as in release 1.7 and at ae7ba3f.
-- `awb_top`, release 1.3: `SIGNOFF OPEN` (not signed off), 26 checks passed; open
-  under their rows in `signoff/pending`: slack (setup -71.7 ps at func
-  and mbist SS, 42 endpoints), clocks (core_clk port-register skew) and
-  electrical (10 pins over the slew limit at SS). Placement, routing (0
-  violations), grid, IR drop, DRC, LVS, equivalence, gate simulation,
-  power, mutants and the rest pass; hold is met at every corner.
-  `signoff run --release` was not run, since it is made only when every
-  level passes.
-- Flat timing failed: setup -71.7 ps at SS, and hold -36.9 ps at SS and
-  -15.3 ps at FF from `scan_in` ports into cfg_clk registers in func and
-  mbist, which the top's sign-off reads as met: flat timing takes the
-  port budgets' reference pin from the mean over the partitions'
-  registers as well, about 52 ps earlier than the top's
-  (`runs/awb_top_twelfth_pass.rst`, section 3). The chain lists came out
-  unchanged; the scan shift, reset, TAP and MBIST simulations and the
-  scan isolation proof passed at both levels; the level checks failed
-  only on the AXI4-Lite spread (40.3 ps at SS against 27 ps). The release
-  run was stopped during the MBIST simulation at the end of its session,
-  and its last four steps ran afterwards on the same build
-  (`runs/release_1.3.rst`, section 2).
+**Flow inputs changed since release 1.8's files (ffafe6a):**
+`constraints/awb_top/ports_reset.sdc` (c4e0948: the bound from `rst_n` to
+the gated ports in shift), `flow/awb_top/eco.tcl`,
+`flow/awb_top/guides.tcl` and `flow/awb_top/peak_gather.tcl` (d5417cf to
+2f13608), and the Makefile, which runs `peak_gather.tcl` as the first
+session of the top's ECO stage (`AWB_PEAK_GATHER ?= 1`). The default build
+has **not** finished a run with these files: the four runs of the ECO
+step stopped, and the one that reached the round read setup -250.3 ps
+after the round's first session, against -167.9 ps without the step
+(`runs/release_1.9.rst`, section 1). So `make final-top` at d769040 does
+not rebuild release 1.8.
 
-The eleventh pass (`runs/awb_top_eleventh_pass.rst`) found why trial h's
-sign-off read setup 76 ps worse than its round: the hold repairs' setup
-guard gave each net only the slack of the worst path into each endpoint,
-so that the round's FF session put two HB4xp67 cells on nets that it
-listed at 161.1 and 281.1 ps and that carried -146.8 ps at sign-off. The
-guard now reads each net's slack at its driver (cfcb7e5). From release
-1.2 to release 1.3: setup at SS -140.1 to -71.7 ps (169 to 42 endpoints,
-TNS -8.51 to -0.89 ns); hold at TT and FF from -10.6 and -26.7 ps to met
-(+3.6 ps); IR drop on VSS 2.17% to 1.26%, now passed; pins over the slew
-limit at SS 19 to 10 (worst 425.5 to 352.6 ps); but the core_clk
-port-register skew at SS from 45.2 to 52.0 ps (the gain1 branch late on
-its routed clock net, record section 4); the AXI4-Lite spread at SS went
-from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
+**Release 1.9**, a clean build of d769040 (`runs/release_1.9.rst`), is in
+progress.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -131,79 +100,20 @@ from 127.0 to 40.3 ps on trial h2's identical layout, still over 27 ps.
 | Coverage, lines and branches | >= 90% | 100.0% / 99.4% partition, 99.4% / 96.8% top | `signoff run --only coverage`, in CI |
 | Reset, four-state simulation | no unknown control output | pass on both final netlists | `scripts/reset_xsim.sh` in release 1.3 |
 | Resets from a random start, RTL | every run passes with assertions from time 0 | 16 of 16 seeds of `reset_min` pass at 26553fa (5 of 16 failed `ready_advances` at b0bb1bf) | `scripts/random_start_sim.sh`, in CI |
-| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 63 lockup latches; shift simulation passes through every chain (9,588 checks) | `scripts/scan_chains.py`, `scripts/scan_shift_sim.sh` in release 1.3 |
+| Scan chains | 32 within 2% | 32 x 282 to 283 registers (0.35%), 61 lockup latches; shift simulation passes through every chain (9,588 checks) on release 1.3 | `scripts/scan_chains.py` on release 1.8's netlists (`handoff/`), `scripts/scan_shift_sim.sh` in release 1.3 |
 | TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.3 |
 | MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.3 |
 
-What is closed: specification and reference models, the RTL repairs of
-65a8fc0 and 34dd5e7 with their bench runs, both testbenches with their mutant and coverage bars, constraints
-for `func`, `shift` and `mbist` at both levels, the partition through
-sign-off, and for the top: the floorplan from the data flow, the repair
-after global routing and the last-violation round inside `make
-final-top`, detailed routing with no violation, hold at every corner and
-mode, the IR drop, the tap distance, the output setup, the clock-pin slew,
-the grid, DRC, LVS, gatesim, equivalence, flat-timing constraints without
-warnings, the gain port-register spreads, the TAP and MBIST netlist
-simulations, the chain and TAP instruction lists in `handoff/`, `make
-handoff` for the views, and `make signoff` runs from a clean checkout
-(releases 1.0 to 1.3). Every item of the top in this list was closed on
-release 1.3, before the RTL repairs, and stands open again until release
-1.8 or a later layout has been signed off.
-
-The twelfth pass (`runs/awb_top_twelfth_pass.rst`) found that flat
-timing reads the port budgets from a reference 52.1 ps earlier than the
-top's (the mean includes the partitions' registers), and changed the
-round's func session at SS: clock delay at the capture registers of
-failing paths within and across clocks, with its bounds read after each
-cell and port registers left alone (now on by default); setup repair at
-SS alone; driver sizing and halfway repeaters for pins over 300 ps of
-slew; the scan inputs timed 55 ps earlier for hold; repeaters on the slow
-stages of failing setup paths (off by default). Trial k (release 1.3's
-route, the new round with the defaults; own build, not a release) signed off with
-setup at SS -71.7 to -45.4 ps (42 to 6 endpoints), hold met (+9.3 ps),
-1 pin over the slew limit at SS and none at TT and FF (from 10 / 4 / 4),
-flat hold met (from -36.9 ps), IR 1.26%, and the port-register skew
-unchanged (52.3 / 56.5 / 57.3 ps). Trial m added the repeaters on
-failing setup paths: worst setup -38.5 ps, but 20 endpoints (record
-section 8), so that step stays off. The AXI4-Lite spread read 38.1 ps on
-trial k. Setup at SS, the slew pin, the port-register skew and the
-AXI4-Lite spread stay open.
-
-The thirteenth pass (`runs/awb_top_thirteenth_pass.rst`) found that the
-worst path left runs through a repeater chain that wanders north and
-south through the channels (801.7 um through eleven buffers against
-294.1 um straight), and that the gain1 port registers' last two clock
-stages are 19.4 ps slower than gain2's. Two new steps of the round's
-func session at SS rebuild such chains on the straight line
-(`flow/awb_top/detour.tcl`) and size up the clock buffers above late port
-registers (`flow/awb_top/port_advance.tcl`). Trial n (release 1.3's
-route, both steps on; own build, not a release) signed off with setup at
-SS -10.1 ps (3 endpoints, from -45.4 ps and 6 on trial k), the core_clk
-port skew met at SS (35.9 ps) but 48.5 / 54.6 ps at TT / FF, one pin over
-the slew limit (wire13758/A, 333.9 ps at SS), hold, IR drop, routing,
-DRC and LVS passing, flat hold met, and every level check passed (the
-AXI4-Lite spread 20.7 ps). Both steps are on by default since e609ba9,
-which also lowers the round's slew target to 280 ps for the pin that
-sign-off reads 34 ps slower than the round. At that target the round's
-slew sizing stopped on trial o, at the first register among the drivers
-(a lookup by name that the brackets of register names defeat); b211dc9
-fixes it. Releases 1.4 (f9f96e8) and 1.5 (e609ba9) were stopped before
-their sign-off when the round changed, and release 1.6 (a clean clone of
-b211dc9) was lost with the machine it ran on; none has sign-off figures
-(record sections 6 and 7). Release 1.8 is the first layout to run the
-round of b211dc9 to its end.
-
-What is open stands in `signoff/pending` with release 1.3's figures, its
-causes and its attempts (release 1.8's round figures are in its record), and in sections 4 to 7 and 9 of the
-eleventh-pass record: setup at SS (42 endpoints), led by the gain
-strobes' crossing into `u_axil_regs.gain_count`, whose launch register
-sits on the late gain branch; the core_clk port-register skew (the gain1
-branch's routed clock net detours around the partitions); 10 pins over
-the slew limit on long nets; the level checks' AXI4-Lite spread; flat
-setup. Each has at least three recorded attempts (the pending rows list
-them). Setup at SS has been attempted in the third to eleventh passes
-without closing. The TAP and MBIST simulations ran without SDF delays
+The TAP and MBIST netlist simulations run without SDF delays
 (`runs/netlist_sim.rst`).
+
+What is closed: the specification and reference models, the RTL repairs
+with their bench runs, both testbenches with their mutant and coverage
+bars, the constraints of `func`, `shift` and `mbist` at both levels, and
+the partition through sign-off. Every item of the top that release 1.3
+closed stands open again until a layout of the repaired RTL is signed
+off. What is open stands in `signoff/pending`, each row with its figure,
+cause and attempts.
 
 ## Tools
 
