@@ -109,7 +109,10 @@ export AWB_DETOUR
 # setup -102.1 ps at SS from peak_bin[0] to peak_score[10] (record section 3).
 AWB_PEAK_GATHER ?= 1
 AWB_GATHER_STAGE ?= 75
-export AWB_PEAK_GATHER AWB_GATHER_STAGE
+# Clock nets that the same session gives repeaters: all, leaf or none
+# (peak_gather.tcl).
+AWB_GATHER_CLOCK ?= all
+export AWB_PEAK_GATHER AWB_GATHER_STAGE AWB_GATHER_CLOCK
 
 .DEFAULT_GOAL := all
 
@@ -323,7 +326,7 @@ ECO_SESSIONS := func:core func:edge:slow func:edge:fast shift:core shift:edge:sl
 ROUTED_STAGE_stats := route
 ROUTED_STAGE_top   := eco
 
-$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl flow/awb_top/port_advance.tcl flow/awb_top/detour.tcl flow/awb_top/guides.tcl flow/awb_top/peak_gather.tcl,$(ECO_SESSIONS) gather $(AWB_PEAK_GATHER) $(AWB_GATHER_STAGE) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE) advance $(AWB_PORT_ADVANCE) detour $(AWB_DETOUR)))
+$(eval $(call content_stamp,top,eco,$(call stamp,top,route).done,$(call stamp,top,route).done flow/awb_top/eco.tcl flow/awb_top/setup_guard.tcl flow/awb_top/capture_delay.tcl flow/awb_top/slew_size.tcl flow/awb_top/axil_balance.tcl flow/awb_top/port_advance.tcl flow/awb_top/detour.tcl flow/awb_top/guides.tcl flow/awb_top/peak_gather.tcl,$(ECO_SESSIONS) gather $(AWB_PEAK_GATHER) $(AWB_GATHER_STAGE) $(AWB_GATHER_CLOCK) capture $(AWB_CAPTURE_DELAY) slew $(AWB_SLEW_TARGET) scan_in $(AWB_SCAN_IN_HOLD_EXTRA) axil $(AWB_AXIL_SPREAD) repeat $(AWB_SETUP_REPEATER_STAGE) advance $(AWB_PORT_ADVANCE) detour $(AWB_DETOUR)))
 $(call stamp,top,eco).done: $(call stamp,top,eco).sha
 	cp $(WORK_top)/routed.odb $(RESULTS_top)/5_route.odb
 	$(if $(filter 1,$(AWB_PEAK_GATHER)),$(call orfs_backend,top) RUN_SCRIPT=$(CURDIR)/flow/awb_top/peak_gather.tcl \

@@ -489,12 +489,43 @@ dict for { net_name net } $touched {
 # Clock nets with a load over 200 um from their driver. On release
 # 1.8 two tree-balance delay cells (BUFx2) drove leaf buffers 223 and
 # 260 um away in the south-east, at 473 and 512 ps of slew at SS.
+# AWB_GATHER_CLOCK chooses the nets: all (every clock net), leaf (only
+# nets whose every load is a buffer that drives registers' clock pins,
+# the last branch above a leaf net) or none. Repeaters change the
+# branch's insertion delay, which the tree was balanced with.
+set gather_clock [expr { [info exists ::env(AWB_GATHER_CLOCK)] ? $::env(AWB_GATHER_CLOCK) : "all" }]
+if { [lsearch -exact {all leaf none} $gather_clock] < 0 } {
+  utl::error FLW 1045 "peak_gather: AWB_GATHER_CLOCK is $gather_clock, not all, leaf or none"
+}
+proc feeds_leaves_only { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set out [$inst findITerm Y]
+    if { $out == "NULL" || [$out getNet] == "NULL" || ![dict exists $::leaves [[$out getNet] getName]] } {
+      return 0
+    }
+  }
+  return [expr { $loads > 0 }]
+}
 set clock_inserted 0
 foreach net [dict values $clock_nets] {
-  if { ![$net isSpecial] } {
-    incr clock_inserted [repeat_far_loads $net [expr { 200 * $dbu }] peak_gather_clock]
+  if { [$net isSpecial] || $gather_clock eq "none" } {
+    continue
   }
+  if { $gather_clock eq "leaf" && ![feeds_leaves_only $net] } {
+    continue
+  }
+  incr clock_inserted [repeat_far_loads $net [expr { 200 * $dbu }] peak_gather_clock]
 }
+utl::info FLW 1045 "peak_gather: clock repeaters on $gather_clock clock nets"
 utl::info FLW 1037 "peak_gather: $inserted repeaters on data nets and $clock_inserted on clock nets, $chains load groups"
 
 # ----------------------------------------------------------------------------
