@@ -109,9 +109,9 @@ export AWB_DETOUR
 # setup -102.1 ps at SS from peak_bin[0] to peak_score[10] (record section 3).
 AWB_PEAK_GATHER ?= 1
 AWB_GATHER_STAGE ?= 75
-# Clock nets that the same session gives repeaters: all, leaf or none
+# Clock nets with far loads in the same session: matched, all or none
 # (peak_gather.tcl).
-AWB_GATHER_CLOCK ?= all
+AWB_GATHER_CLOCK ?= matched
 export AWB_PEAK_GATHER AWB_GATHER_STAGE AWB_GATHER_CLOCK
 
 .DEFAULT_GOAL := all

@@ -486,46 +486,173 @@ dict for { net_name net } $touched {
     incr inserted [repeat_far_loads $net $stage peak_gather]
   }
 }
-# Clock nets with a load over 200 um from their driver. On release
-# 1.8 two tree-balance delay cells (BUFx2) drove leaf buffers 223 and
-# 260 um away in the south-east, at 473 and 512 ps of slew at SS.
-# AWB_GATHER_CLOCK chooses the nets: all (every clock net), leaf (only
-# nets whose every load is a buffer that drives registers' clock pins,
-# the last branch above a leaf net) or none. Repeaters change the
-# branch's insertion delay, which the tree was balanced with.
-set gather_clock [expr { [info exists ::env(AWB_GATHER_CLOCK)] ? $::env(AWB_GATHER_CLOCK) : "all" }]
-if { [lsearch -exact {all leaf none} $gather_clock] < 0 } {
-  utl::error FLW 1045 "peak_gather: AWB_GATHER_CLOCK is $gather_clock, not all, leaf or none"
+# Clock nets with a load over 200 um from their driver. The tree stage
+# of release 1.8 hung leaf buffers of the south-east (the table read data
+# registers at x 300 um, y 50 um) on branches of the north:
+# tree_balance_delay12446 and 12447 (BUFx2) drove clkbuf_leaf_129 and 145
+# from 223 and 261 um, clkbuf_3_0_0 (BUFx12f) drove leaves 130, 142 and 143
+# from 333 um, with 391 to 499 ps of slew at SS on the tree stage's
+# placement estimate.
+#
+# AWB_GATHER_CLOCK chooses what is done there:
+#   matched  repeaters only on nets whose far loads see over 300 ps of
+#            slew at SS, and then BUFx2 delay cells in front of each far
+#            load until the mean clock arrival of the registers below it
+#            is back within half a cell of what it was (the default);
+#   all      repeaters on every clock net with a load over 200 um, with no
+#            correction: on the tree stage's database of d769040 this
+#            moved 523 registers' clocks by -130 to +210 ps and took setup
+#            at SS from -213.5 to -323.6 ps on the placement estimate;
+#   none     no clock net is touched.
+set gather_clock [expr { [info exists ::env(AWB_GATHER_CLOCK)] ? $::env(AWB_GATHER_CLOCK) : "matched" }]
+if { [lsearch -exact {matched all none} $gather_clock] < 0 } {
+  utl::error FLW 1045 "peak_gather: AWB_GATHER_CLOCK is $gather_clock, not matched, all or none"
 }
-proc feeds_leaves_only { net } {
-  set loads 0
-  foreach iterm [$net getITerms] {
+
+# Registers below a clock pin, through buffers and clock gates
+proc clock_registers { inst } {
+  set master [$inst getMaster]
+  if { [$master isSequential] && ![regexp {^ICG} [$master getName]] } {
+    return [list [sta::find_pin [$inst getName]/CLK]]
+  }
+  set output [expr { [regexp {^ICG} [$master getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y] }]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    return {}
+  }
+  set registers {}
+  foreach iterm [[$output getNet] getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    incr loads
-    set inst [$iterm getInst]
-    if { ![regexp {^BUFx} [[$inst getMaster] getName]] } {
-      return 0
+    set load [$iterm getInst]
+    set load_master [$load getMaster]
+    if { [$load_master isBlock] } {
+      continue
     }
-    set out [$inst findITerm Y]
-    if { $out == "NULL" || [$out getNet] == "NULL" || ![dict exists $::leaves [[$out getNet] getName]] } {
-      return 0
+    if { [regexp {^BUFx} [$load_master getName]] || [regexp {^ICG} [$load_master getName]] && [[$iterm getMTerm] getName] eq "CLK"
+         || [$load_master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+      set registers [concat $registers [clock_registers $load]]
     }
   }
-  return [expr { $loads > 0 }]
+  return $registers
 }
+
+proc clock_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" || $path eq "" } {
+    return ""
+  }
+  return [expr { 1e12 * [$path arrival] }]
+}
+
+proc mean_arrival { pins } {
+  sta::find_timing
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if { $arrival ne "" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : "" }]
+}
+
 set clock_inserted 0
-foreach net [dict values $clock_nets] {
-  if { [$net isSpecial] || $gather_clock eq "none" } {
-    continue
+set clock_delays 0
+if { $gather_clock ne "none" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_HOME)/constraints/awb_top/func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::find_timing
+  # Far loads of each clock net, judged before any net is changed
+  set far_nets {}
+  foreach net [dict values $clock_nets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] dx dy
+    set far {}
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads [list $iterm $pin [mean_arrival [clock_registers [$iterm getInst]]]]
+      lassign [inst_centre [$iterm getInst]] lx ly
+      if { abs($lx - $dx) + abs($ly - $dy) > 200 * $dbu } {
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+        lappend far $iterm
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    if { $gather_clock eq "matched" && $worst <= 300.0 } {
+      utl::info FLW 1046 [format "peak_gather: %s, %d far loads at %.1f ps of slew, left" [$net getName] [llength $far] $worst]
+      continue
+    }
+    lappend far_nets [list $net $loads $worst]
   }
-  if { $gather_clock eq "leaf" && ![feeds_leaves_only $net] } {
-    continue
+  foreach item $far_nets {
+    lassign $item net loads worst
+    incr clock_inserted [repeat_far_loads $net [expr { 200 * $dbu }] peak_gather_clock]
+    if { $gather_clock ne "matched" } {
+      continue
+    }
+    # Each load's registers back to their arrival, by BUFx2 cells in front
+    # of its input, beside it: the near loads too, since the driver no
+    # longer drives the long wire and its delay falls
+    foreach load $loads {
+      lassign $load iterm pin before
+      set inst [$iterm getInst]
+      set registers [clock_registers $inst]
+      if { $before eq "" || [llength $registers] == 0 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      set input $pin
+      estimate_parasitics -placement
+      set after [mean_arrival $registers]
+      set step ""
+      set count 0
+      while { $count < 12 } {
+        if { $step ne "" && $before - $after < $step / 2.0 || $step eq "" && $before - $after < 15.0 } {
+          break
+        }
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location $location \
+                      -buffer_name peak_gather_clock_delay -net_name peak_gather_clock_delay_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+        set input [sta::find_pin [get_full_name $buffer]/A]
+        incr count
+        estimate_parasitics -placement
+        set now [mean_arrival $registers]
+        if { $step eq "" } {
+          set step [expr { max(1.0, $now - $after) }]
+        }
+        set after $now
+      }
+      incr clock_delays $count
+      utl::info FLW 1047 [format "peak_gather: %s, %d registers at %.1f ps before and %.1f ps after, %d delay cells" \
+                            [$inst getName] [llength $registers] $before $after $count]
+    }
   }
-  incr clock_inserted [repeat_far_loads $net [expr { 200 * $dbu }] peak_gather_clock]
 }
-utl::info FLW 1045 "peak_gather: clock repeaters on $gather_clock clock nets"
+utl::info FLW 1045 "peak_gather: clock nets by $gather_clock, $clock_inserted repeaters and $clock_delays delay cells"
 utl::info FLW 1037 "peak_gather: $inserted repeaters on data nets and $clock_inserted on clock nets, $chains load groups"
 
 # ----------------------------------------------------------------------------
