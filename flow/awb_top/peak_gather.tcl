@@ -171,6 +171,57 @@ while { $grown } {
   }
 }
 
+# Logic fed only by the stage's registers and such logic, such as the
+# inverter of peak_bin[0] that release 1.9's tree-stage database shares
+# between the compare beside peak_score and a load in the north: left in
+# the north, the moved peak_bin went out to it and back through two repeater
+# chains (-242 ps at SS on the placement estimate). Moved with the stage,
+# its far loads get the repeaters instead.
+set forward 0
+set grown 1
+while { $grown } {
+  set grown 0
+  foreach inst [concat [dict values $members] [dict values $cone]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" || [$net isSpecial] || [is_clock_net $net] } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set target [$load getInst]
+        set name [$target getName]
+        if { ![$load isInputSignal] || [is_register $target] || [dict exists $cone $name]
+             || [dict exists $members $name] || [dict exists $anchors $name] } {
+          continue
+        }
+        set fed 1
+        foreach input [$target getITerms] {
+          set input_net [$input getNet]
+          if { ![$input isInputSignal] || $input_net == "NULL" || [$input_net isSpecial] } {
+            continue
+          }
+          set source ""
+          foreach driver [$input_net getITerms] {
+            if { [$driver isOutputSignal] } {
+              set source [[$driver getInst] getName]
+            }
+          }
+          if { $source eq "" || (![dict exists $members $source] && ![dict exists $cone $source]) } {
+            set fed 0
+            break
+          }
+        }
+        if { $fed } {
+          dict set cone $name $target
+          incr forward
+          set grown 1
+        }
+      }
+    }
+  }
+}
+utl::info FLW 1048 "peak_gather: $forward cells fed only by the stage joined its logic"
+
 # The anchor is the mean of the score registers. Cells already within a
 # stage length of it stay.
 set sum_x 0
