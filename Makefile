@@ -107,7 +107,11 @@ export AWB_DETOUR
 # that the move leaves without repeaters. Release 1.8's placement split the
 # unit between the north and the south-east of the die, and sign-off read
 # setup -102.1 ps at SS from peak_bin[0] to peak_score[10] (record section 3).
-AWB_PEAK_GATHER ?= 1
+# Off by default: at bb28e64 the session ran and its detailed route ended
+# with no violation, but the round's func core session read -181.0 ps at SS
+# after its repair (against -167.9 ps without the session) and then stopped
+# on DRT-1231 (run record "Aoraki-AWB release 1.9", section 5).
+AWB_PEAK_GATHER ?= 0
 AWB_GATHER_STAGE ?= 75
 # Clock nets with far loads in the same session: matched, all or none
 # (peak_gather.tcl).

@@ -75,3 +75,112 @@ release 1.8):
 
 The synthesized netlists of both levels are byte-identical to release
 1.8's (SHA-256 283fadf9... for ``awb_stats``, ed7f1d34... for ``awb_top``).
+
+The partition's stages ran from 06:49 to 07:17. ``make signoff-stats
+NUM_CORES=3 SIGNOFF_FLAGS=--record`` in the clone then gave ``SIGNOFF PASS
+awb_stats: 28 passed`` (setup +4.5 ps at SS, hold +10.4 ps at FF, power
+14.953 mW; ``runs/signoff.csv`` unchanged). On the partition's final
+netlist the chain list came out unchanged, the scan shift simulation
+passed (``SCAN SHIFT PASS awb_stats 8``, 1,194 checks) and so did the reset
+four-state simulation (``RESET XSIM PASS awb_stats``), run with the
+partition's lines of ``make chain-lists``, ``make scan-sim`` and ``make
+reset-xsim``.
+
+The top's placement ended at 07:53, its tree stage at 09:06 and its global
+route at 09:25. The last
+stage of ``u_search.u_peak`` is split as in release 1.8: ``p3_bin``,
+``peak_bin``, ``found`` and ``done`` at x 208 to 233 um, y 180 to 189 um,
+``p3_score`` and ``peak_score`` at x 287 to 308 um, y 27 to 37 um (read on
+the placed database).
+
+4. The peak stage's ECO step on the tree stage's database
+=========================================================
+
+Two faults of the step were found on the tree stage's database of this
+build (``4_cts.odb`` as it stood at 08:58, before the stage's own hold
+sessions had ended), with the step's moves and repeaters run in a
+session of their own, legalized but not routed, and timed at SS with the
+functional SDC on the placement estimate. These are estimates before
+routing, read against the same database before the step.
+
+=============================== ============================= ==============
+Trial                           Result                        Setup at SS
+=============================== ============================= ==============
+Database before the step                                      -213.5 ps
+Clock repeaters, every clock    19 repeaters; 523 registers'  -323.6 ps
+net with a load over 200 um     clocks moved by -130 to
+(the step as at 2f13608)        +210 ps
+Clock repeaters where the far   10 repeaters, 23 delay        -203.6 ps
+loads see over 300 ps of slew,  cells; the five leaf inputs
+each load's registers brought   at 12 to 13 ps of slew;
+back to their clock arrival     every register within 30 ps
+                                of its arrival before
+Stage moved (backward cone),    99 cells moved, 208 data      -242.0 ps
+matched clock repeaters         repeaters; worst path
+                                peak_bin[0] out to the
+                                inverter left in the north
+                                and back
+Stage moved with the logic fed  144 cells moved, 217 data     -208.0 ps
+only by the stage, matched      repeaters; no path into
+clock repeaters                 peak_score among the eight
+                                worst
+=============================== ============================= ==============
+
+The long clock nets come from the tree stage: five leaf buffers of the
+south-east (the table read data registers near x 300 um, y 50 um) hang on
+branches in the north, ``clkbuf_leaf_129`` and ``145`` on the tree-balance
+delay cells ``tree_balance_delay12446`` and ``12447`` (BUFx2, 223 and 261
+um away), leaves 130, 142 and 143 on ``clkbuf_3_0_0`` (BUFx12f, 333 um);
+their inputs see 391 to 499 ps of slew on the estimate. Repeaters alone
+take the long wire off the driver, so that the near loads of the same net
+become earlier as well as the far ones. 7d196fe (``AWB_GATHER_CLOCK``
+matched) and bb28e64 (the forward cone) are the mends; the tree stage
+itself was not changed.
+
+5. The round: two variants from the same route
+==============================================
+
+The top's detailed route ended with no violation at 10:58. The build was
+then copied, and the ECO stage and final stage ran in two clones at
+bb28e64, side by side from the same routed database:
+
+::
+
+    make final-top NUM_CORES=8                       # AWB_PEAK_GATHER=1 then
+    make final-top NUM_CORES=6 AWB_PEAK_GATHER=0
+
+============================= ========================= =========================
+Item                          AWB_PEAK_GATHER=1         AWB_PEAK_GATHER=0
+============================= ========================= =========================
+Peak stage session            77 cells fed only by the  not run
+                              stage joined; 181 cells
+                              moved, 222 data
+                              repeaters, 10 clock
+                              repeaters and 23 delay
+                              cells; its detailed
+                              route ended with 0
+                              violations
+Func core at SS, before       -198.5 ps, hold -24.2 ps  -173.8 ps, hold -81.9 ps
+Func core at SS, after        -181.0 ps, hold -8.1 ps   -167.9 ps, hold +11.4 ps
+Func edge at SS, after        not reached               -102.6 ps, hold +10.7 ps
+End                           DRT-1231 at 12:07 in the  final stage at 13:08
+                              core session's route:
+                              the D pin of u_axil_regs.
+                              shadow_x_split[8] has no
+                              access point
+============================= ========================= =========================
+
+The second column repeats release 1.8's round to the tenth of a
+picosecond, so release 1.9 is the layout of the second column. The step
+made the core session worse on this route as well, and was not read
+further; it is off by default since the commit that records this.
+
+6. Sign-off
+===========
+
+``make signoff-top NUM_CORES=8 SIGNOFF_FLAGS=--record AWB_PEAK_GATHER=0``
+started at 13:26 in the release clone, with the reset four-state, TAP and
+MBIST netlist simulations, the scan shift simulation and the scan
+isolation proof beside it. None had ended when this record was written;
+flat timing, the level checks, the TAP list and the hand-off views wait
+for it.

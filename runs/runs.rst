@@ -146,6 +146,9 @@ place, release 1.8      awb_top    ffafe6a  placement   -131.5    -2,458    n/a 
 global rt., rel. 1.8    awb_top    ffafe6a  global rt.  -150.7    -11,507   n/a     0         n/a  75,962  release_1.8.rst
 round, release 1.8      awb_top    ffafe6a  round       -102.6    n/a       +4.4    0         0    75,962  release_1.8.rst
 round core, gather      awb_top    2f13608  round       -250.3    n/a       n/a     n/a       2    75,962  release_1.9.rst
+round core, gather 2    awb_top    bb28e64  round       -181.0    n/a       n/a     n/a       n/a  75,962  release_1.9.rst
+round, release 1.9      awb_top    bb28e64  round       -102.6    n/a       +4.4    n/a       0    75,962  release_1.9.rst
+sign-off, rel. 1.9      awb_stats  d769040  sign-off    +4.5      0         +10.4   0         0    6,688   release_1.9.rst
 ======================  =========  =======  ==========  ========  ========  ======  ========  ===  ======  =====================
 
 Runs marked (work) were made on the working tree before the commit that

@@ -17,7 +17,7 @@ review table in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. `runs/runs.rst` lists every run, and
+The design is **not signed off**. The run table "Aoraki-AWB runs" lists every run, and
 each figure here names the run that made it.
 
 **RTL.** The RTL of d769040 is that of release 1.8 (34dd5e7) with the
@@ -29,9 +29,22 @@ the frozen ae7ba3f has a bench run that failed before it and passes after
 it (commit messages of 65a8fc0, 34dd5e7 and 26553fa; run record
 "Random-Start RTL Simulation").
 
-**Last finished layout: release 1.8** (`make final-top` at ffafe6a, RTL
-of 34dd5e7; `runs/release_1.8.rst`). It is routed with no violation after
-the last-violation round. Its top sign-off (`make signoff-top`) was
+**Last finished layout: release 1.9**, the RTL of d769040 built from a
+clean clone at bb28e64 with `AWB_PEAK_GATHER=0`, the default since the
+commit that added this paragraph (run record "Aoraki-AWB release 1.9",
+sections 3 and 5). Its synthesized netlists are byte-identical to release
+1.8's, and the round printed release 1.8's figures to the tenth of a
+picosecond (func core at SS -173.8 ps before and -167.9 ps after repair, func edge
+at SS -119.0 and -102.6 ps), so its layout repeats release 1.8's. Its top
+sign-off was started at 13:26 on 2026-12-31 and had not ended when this
+commit was made: **no sign-off figure of the top of release 1.9 is in
+this repository.** The partition passes on it (`SIGNOFF PASS`, 28
+checks, setup +4.5 ps at SS, hold +10.4 ps at FF; `make signoff-stats` in
+the release 1.9 clone), and the partition's chain list, scan shift
+simulation and reset four-state simulation pass on its final netlist.
+
+Release 1.8 (`make final-top` at ffafe6a, RTL of 34dd5e7; run record
+"Aoraki-AWB release 1.8") is the layout whose top sign-off figures stand,
 recorded part way:
 
 - open: setup -102.1 ps at func and mbist SS (21 endpoints, TNS
@@ -39,7 +52,8 @@ recorded part way:
   pins over the slew limit at SS / TT / FF, worst 512.4 ps at
   `clkbuf_leaf_145_clk_regs/A`; gate-level simulation 0 of 24 items, every
   run stopped at power-up on the partition's `ready_advances`, which
-  26553fa has since held off;
+  26553fa has since held off (24 of 24 items passed on release 1.8's
+  netlists with that RTL, `signoff run --only gatesim`, not a sign-off);
 - passed: hold at every corner (+2.9 ps), clocks (the core_clk
   port-register skew included), IR drop, routing, LVS, equivalence,
   crossings, power, grid, bench, coverage, constraints; the reset
@@ -47,28 +61,26 @@ recorded part way:
 - not ended or not run: DRC, the RTL comparison, mutants, flat timing,
   the scan shift simulation, the level checks, the scan isolation proof.
 
-The TAP list and the top's chain list in `handoff/` are release 1.8's
-(`mbist_run_tck` 121, 61 lockup latches). The partition passes
-(`SIGNOFF PASS`, 28 checks, setup +4.5 ps at SS, hold +10.4 ps at FF;
-`make signoff-stats` in release 1.8's build). The hand-off views and the
+These miss the figures given for release 1.3 (setup -71.7 ps, slew worst
+352.6 ps). The TAP list and the top's chain list in `handoff/` are release
+1.8's (`mbist_run_tck` 121, 61 lockup latches). The hand-off views and the
 layout figures of `doc/integration.rst` and of the table below are still
-release 1.3's (`runs/release_1.3.rst`), a layout of the RTL before the
-repairs, unless a row names another run.
+release 1.3's (run record "Aoraki-AWB release 1.3"), a layout of the RTL
+before the repairs, unless a row names another run.
 
 **Flow inputs changed since release 1.8's files (ffafe6a):**
 `constraints/awb_top/ports_reset.sdc` (c4e0948: the bound from `rst_n` to
-the gated ports in shift), `flow/awb_top/eco.tcl`,
-`flow/awb_top/guides.tcl` and `flow/awb_top/peak_gather.tcl` (d5417cf to
-2f13608), and the Makefile, which runs `peak_gather.tcl` as the first
-session of the top's ECO stage (`AWB_PEAK_GATHER ?= 1`). The default build
-has **not** finished a run with these files: the four runs of the ECO
-step stopped, and the one that reached the round read setup -250.3 ps
-after the round's first session, against -167.9 ps without the step
-(`runs/release_1.9.rst`, section 1). So `make final-top` at d769040 does
-not rebuild release 1.8.
-
-**Release 1.9**, a clean build of d769040 (`runs/release_1.9.rst`), is in
-progress.
+the gated ports in shift), `flow/awb_top/eco.tcl` (its guide procs moved
+to `flow/awb_top/guides.tcl`), `flow/awb_top/guides.tcl`,
+`flow/awb_top/peak_gather.tcl` and the Makefile (`AWB_PEAK_GATHER`,
+`AWB_GATHER_STAGE`, `AWB_GATHER_CLOCK`). With `AWB_PEAK_GATHER=0` the
+default build has finished a run with these files (release 1.9). With
+`AWB_PEAK_GATHER=1` no run has finished: the five runs of the step at
+d5417cf to 2f13608 and at bb28e64 stopped (run record "Aoraki-AWB release
+1.9", sections 1 and 5); at bb28e64 the round's func core session read
+-181.0 ps at SS after repair, worse than -167.9 ps without the step, and
+stopped on DRT-1231. `peak_gather.tcl` stays in the tree, off, and runs at
+bb28e64 with `AWB_PEAK_GATHER=1`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -104,8 +116,8 @@ progress.
 | TAP, netlist | IDCODE, BYPASS, both resets | pass, zero delay (IDCODE 0x1A7B0001), 56 checks | `scripts/tap_sim.sh` in release 1.3 |
 | MBIST, netlist | 38 fail bits in order, each kind of macro seen | pass, zero delay, 2,556 core cycles a run, 146 checks in two benches | `scripts/mbist_sim.sh` in release 1.3 |
 
-The TAP and MBIST netlist simulations run without SDF delays
-(`runs/netlist_sim.rst`).
+The TAP and MBIST netlist simulations run without SDF delays (run record
+"TAP and MBIST Netlist Simulation").
 
 What is closed: the specification and reference models, the RTL repairs
 with their bench runs, both testbenches with their mutant and coverage
@@ -185,6 +197,16 @@ defaults. `AWB_CAPTURE_DELAY=1` (off by default) lets the round's func
 session at SS put clock delay on the capture registers of failing
 crossings (`flow/awb_top/capture_delay.tcl`; trial i of the eleventh
 pass, judged at the round only).
+
+The top's ECO stage starts with `flow/awb_top/peak_gather.tcl` when
+`AWB_PEAK_GATHER=1` (off by default, since no run of it has finished): it moves the peak
+search's last stage beside its score registers with the logic fed only by
+it, puts repeater chains on the nets that the move lengthens, and puts
+repeaters on clock nets whose far loads see over 300 ps of slew, with
+delay cells that bring each load's registers back to their clock arrival
+(`AWB_GATHER_CLOCK=matched`; `all` repeats every clock net with a load
+over 200 um without that correction, `none` touches no clock net; run
+record "Aoraki-AWB release 1.9", section 4).
 
 `make signoff` runs `signoff run` on both levels (into `build/signoff/`),
 then `scripts/flat_timing.sh` on both levels' layouts and parasitics, the
