@@ -179,8 +179,39 @@ further; it is off by default since the commit that records this.
 ===========
 
 ``make signoff-top NUM_CORES=8 SIGNOFF_FLAGS=--record AWB_PEAK_GATHER=0``
-started at 13:26 in the release clone, with the reset four-state, TAP and
-MBIST netlist simulations, the scan shift simulation and the scan
-isolation proof beside it. None had ended when this record was written;
-flat timing, the level checks, the TAP list and the hand-off views wait
-for it.
+started at 13:26 in the release clone. The project scripts then ran one
+after another in one make at a time (``make reset-xsim``, ``tap-sim``,
+``mbist-sim``, ``chain-lists``, ``scan-sim``, ``scan-in-isolation``), from
+13:27 to 13:58. A first try started them as five makes at once beside the
+sign-off; they raced on the partition's synthesis stamp, four stopped and
+one began the partition's synthesis again, and it was stopped before it
+wrote anything; the stamp was put back from its ``.done`` file and a
+serial rebuild of it gave the same sum.
+
+The results when this record was written (14:05):
+
+============ ================================================================
+Item         Result
+============ ================================================================
+slack        OPEN: setup -102.1 ps at func and mbist SS, peak_bin[0] to
+             peak_score[10], as release 1.8; shift met; hold met at every
+             corner (func FF +9.1 ps)
+electrical   OPEN: 7 / 3 / 1 pins over 320 ps at SS / TT / FF, worst
+             512.4 ps at clkbuf_leaf_145_clk_regs/A, then
+             clkbuf_leaf_129 (473.0 ps), clkbuf_5_11__f (412.1 ps),
+             clkbuf_5_13__f (399.2 ps), clkbuf_3_4_0_cfg_clk (340.7 ps)
+gatesim      24 of 24 runs pass; FAIL only on its pending row, removed
+             since
+others       PASS: lock, size, placement, design, structure, grid,
+             crossings, power, parasitics, coverage, corners, macros,
+             equiv, lvs, routing, bench, ir, clocks, exceptions,
+             constrained, sdc, rtl
+not ended    drc, mutants
+scripts      RESET XSIM PASS at both levels; TAP 56 checks over 1,732 tck;
+             MBIST 86 and 29 checks; chain lists unchanged (61 lockup
+             latches); SCAN SHIFT PASS awb_stats 8 and awb_top 32; scan
+             isolation proof ended with status 0
+============ ================================================================
+
+Flat timing, the level checks, the TAP list and the hand-off views were
+not run, since they wait for the sign-off's parasitics or for its end.

@@ -30,15 +30,32 @@ it (commit messages of 65a8fc0, 34dd5e7 and 26553fa; run record
 "Random-Start RTL Simulation").
 
 **Last finished layout: release 1.9**, the RTL of d769040 built from a
-clean clone at bb28e64 with `AWB_PEAK_GATHER=0`, the default since the
+clean clone at d769040 to the detailed route and at bb28e64 from there
+with `AWB_PEAK_GATHER=0`, the default since the
 commit that added this paragraph (run record "Aoraki-AWB release 1.9",
 sections 3 and 5). Its synthesized netlists are byte-identical to release
 1.8's, and the round printed release 1.8's figures to the tenth of a
 picosecond (func core at SS -173.8 ps before and -167.9 ps after repair, func edge
 at SS -119.0 and -102.6 ps), so its layout repeats release 1.8's. Its top
-sign-off was started at 13:26 on 2026-12-31 and had not ended when this
-commit was made: **no sign-off figure of the top of release 1.9 is in
-this repository.** The partition passes on it (`SIGNOFF PASS`, 28
+sign-off (`make signoff-top`, started at 13:26 on 2026-12-31) had
+reached these results when this commit was made (run record "Aoraki-AWB
+release 1.9", section 6):
+
+- open: setup -102.1 ps at func and mbist SS (`u_search.u_peak.peak_bin[0]`
+  to `peak_score[10]`, as on release 1.8), and 7 / 3 / 1 pins over the slew
+  limit at SS / TT / FF, worst 512.4 ps at `clkbuf_leaf_145_clk_regs/A`;
+  both miss the figures given for release 1.3 (-71.7 ps, 352.6 ps);
+- passed: gate-level simulation (24 of 24 items; the item failed only on
+  its pending row, now removed), hold at every corner, shift-mode output
+  setup, clocks, IR drop, routing, LVS, equivalence, the RTL comparison,
+  crossings, power, grid, bench, coverage and the constraint checks; the
+  reset four-state, TAP (56 checks) and MBIST (86 and 29 checks) netlist
+  simulations, the scan shift simulation at both levels and the scan
+  isolation proof; the chain lists came out unchanged (61 lockup latches);
+- not ended: DRC and mutants; not run: flat timing, the level checks, the
+  TAP list and the hand-off views.
+
+The partition passes on it (`SIGNOFF PASS`, 28
 checks, setup +4.5 ps at SS, hold +10.4 ps at FF; `make signoff-stats` in
 the release 1.9 clone), and the partition's chain list, scan shift
 simulation and reset four-state simulation pass on its final netlist.
